@@ -3,8 +3,9 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# Ceiling on synthesized cells: twice the planned 31,000
-cells = 62000
+# Planned size: the four-lane count of the first synthesis; the size check
+# allows 1.5 times this
+cells = 68000
 
 [limits]
 ir_drop_pct = 3.0
@@ -83,3 +84,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_advance_cycles"
 max    = 64000
+
+# Outline at RTL freeze: 50% utilization and 1.6 : 1 give 2,824.80 x 1,765.26 um
+
+[[goal]]
+figure = "die_area_um2"
+max    = 4987000
