@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. design_review.rst : findings of the plan reviews and their tests
+.. design_review.rst : findings of the design reviews and their tests
 .. ===========================================================================
 
 ==============================
@@ -9,9 +9,9 @@ Batangas-SIC Design Review
 1 Scope
 =======
 
-The architecture plan was reviewed twice against the requirements before
-design work. Each finding below was shown with a concrete failing case. The
-plan, and then the Batangas-SIC Specification, carry each fix. The last column
+The block's first design was reviewed twice against the requirements
+before design work. Each finding below was shown with a concrete failing
+case, and the Batangas-SIC Specification carries each fix. The last column
 names the test or run that covers the finding, and its state is given in the
 README's table of results.
 
@@ -48,7 +48,7 @@ errors, and the budgets.
 ===============
 
 The second review worked three cases on the liveness rule. All three held
-against the plan and are fixed in the specification's section 3.
+against the first form of the liveness rule and are fixed in the specification's section 3.
 
 .. table:: Findings of the second review
 

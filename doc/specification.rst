@@ -55,10 +55,11 @@ sample is its count shifted right by one and all word arithmetic is modulo
 head load and saturates at 4,096. Word ``A`` lives in bank ``A[2:0]`` at row
 ``A[11:3]``, and is live when ``1 <= (H - A) mod 2^31 <= min(4095, F)``.
 
-The first form of this rule (Batangas-SIC Architecture, section 3) used
-``min(4096, H)`` with a head as wide as the START field. That form stopped cancellation for half of the
-head's range once the START field wrapped, declared the window empty after
-the head wrapped, and accepted the next word to be written. The form above
+The first form of this rule made a word live when
+``1 <= H - A <= min(4096, H)``, with a head as wide as the START field and
+no fill count. That form stopped cancellation for half of the head's range
+once the START field wrapped, declared the window empty after the head
+wrapped, and accepted the next word to be written. The form above
 has none of these faults (design review, findings R2-1 to R2-3).
 
 4 Replica Arithmetic
@@ -371,8 +372,8 @@ the cells of the run above it stands near 52.6% utilization.
 9 Size
 ======
 
-The figure of about 31,000 cells in the Batangas-SIC Architecture (section
-1) does not hold. The full RTL synthesizes to 67,919 cells at four lanes and
+The block was first planned at about 31,000 standard cells, and that size
+does not hold. The full RTL synthesizes to 67,919 cells at four lanes and
 82,356 at five (runs, run 01). A lane is about 12,000 cells, of which the
 rotation and gain multipliers with their registered inputs and outputs, the
 eight-pair replica FIFO, the interpolator and the NCO tables are most.
@@ -486,12 +487,16 @@ interface and this specification. Its runs are listed below.
    saturate     subtractions that saturate
    ============ ==================================================================
 
-12 RTL Freeze Candidate
-=======================
+12 RTL Freeze
+=============
 
-The RTL of commit 9dbbdf4 is the freeze candidate. Its scan netlist takes
+The RTL is frozen at commit 9dbbdf4. Both revisions of section 8 are built
+from it, and the base layout of that RTL gave SIGNOFF PASS (runs, run 07).
+Its scan netlist takes
 1.111 mm2 of standard cells and the macros 1.294 mm2, which at 50%
 utilization and 1.6 : 1 give the outline of section 8.1: a die of
 2,824.80 x 1,765.26 um with core margins of 20.16 um east and west and
-18.90 um north and south. From here on an RTL change needs a reason from a
-report, a review or a failing test.
+18.90 um north and south. The outline joins the sign-off limits at the
+freeze as a goal on the die area of at most 4,987,000 um2. From here on an
+RTL or constraint change needs a reason from a report, a review or a
+failing test, named in its commit and in its run record.

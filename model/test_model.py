@@ -193,7 +193,7 @@ class LivenessTest(unittest.TestCase):
 # -----------------------------------------------------------------------------
 
 def wide_head_live(head, address):
-    # First form in the plan: head as wide as START, no fill count
+    # First form of the rule: head as wide as START, no fill count
     return 1 <= (head - address) % (1 << 32) <= min(4096, head)
 
 
