@@ -5,10 +5,12 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include $(ROOT)/flow/flow.mk
+include $(ROOT)/eco/narrow/narrow.mk
 include $(ROOT)/scripts/checks.mk
 -include $(ROOT)/models/model.mk
 
 SIGNOFF_CONFIG = signoff/batangas_sic.toml
+NARROW_CONFIG  = signoff/batangas_sic_narrow.toml
 SIGNOFF_OUT    = build/signoff
 
 .DEFAULT_GOAL := all
@@ -20,7 +22,7 @@ SIGNOFF_OUT    = build/signoff
 # Everything that the committed files rebuild
 # -----------------------------------------------------------------------------
 
-all: layout
+all: layout narrow-layout
 
 # -----------------------------------------------------------------------------
 # RTL, model and bench
@@ -57,15 +59,37 @@ floorplan-check-fails:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-# The whole sign-off of the routed layout, then the project's own checks
-signoff: layout
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/batangas_sic
-	$(MAKE) own-checks
+# Both revisions to GDS, the whole sign-off of each, then the project's own
+# checks on each. Every step runs, and the target fails if any of them did.
+signoff: layout narrow-layout
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/batangas_sic || status=1; \
+	signoff run $(NARROW_CONFIG) --out $(SIGNOFF_OUT)/batangas_sic_narrow || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory narrow-own-checks || status=1; \
+	exit $$status
 
 own-checks: check-scan check-scan-fails check-xprop check-xprop-fails check-clocks check-idle-power
 
 signoff-early: $(FLOW_BUILD)/global_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/global_place.def --out $(SIGNOFF_OUT)/early
+
+# -----------------------------------------------------------------------------
+# Pictures of both routed revisions
+# -----------------------------------------------------------------------------
+
+.PHONY: pictures
+
+# $(1) build folder
+define routed_picture
+	QT_QPA_PLATFORM=offscreen SIC_DEF=$(1)/final/batangas_sic.def SIC_PICTURE=$(1)/final.png \
+	SIC_PICTURE_SMALL=$(1)/final_small.png $(OPENROAD) -no_splash -exit flow/picture.tcl \
+	    > $(1)/final_picture.log 2>&1 || { tail -5 $(1)/final_picture.log; exit 1; }
+endef
+
+pictures: layout narrow-layout
+	$(call routed_picture,$(FLOW_BUILD))
+	$(call routed_picture,$(NARROW_BUILD))
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -2,7 +2,8 @@
 # ==============================================================================
 # check_floorplan.py    Placed layout against floorplan and scan targets
 # ==============================================================================
-"""Usage: check_floorplan.py --def FILE [--config flow/config.mk] [--stage global|placed] [--lef FILE ...]"""
+"""Usage: check_floorplan.py --def FILE [--config flow/config.mk] [--stage global|placed] [--lef FILE ...]
+       [--base-def FILE --pins FILE --base-pins FILE]   (narrowed revision against the base)"""
 
 import argparse
 import os
@@ -16,6 +17,7 @@ UTILIZATION_LOW, UTILIZATION_HIGH = 0.49, 0.56
 ASPECT, ASPECT_TOLERANCE = 1.6, 0.01
 HALO, CHANNEL, CHANNEL_TOLERANCE = 40.0, 140.0, 4.0
 STRIP_SHARE = 0.05
+SITE_X = 0.48
 SCAN_FLOP, CLOCK_GATE = "sg13g2_sdfrbpq_1", "sg13g2_slgcp_1"
 CHAINS, APB_CHAIN = 8, 7
 LAYERS = ("Metal1", "Metal5")
@@ -100,9 +102,11 @@ def read_def(path):
         if re.search(r"\+ USE (POWER|GROUND)", match.group(3)):
             continue
         direction = re.search(r"\+ DIRECTION (\S+)", match.group(3))
+        shape = re.search(r"\+ LAYER (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", match.group(3))
         layout["pins"][match.group(1)] = {
             "net": match.group(2), "direction": direction.group(1) if direction else "INPUT",
-            "at": (float(place.group(1)) / units, float(place.group(2)) / units) if place else None}
+            "at": (float(place.group(1)) / units, float(place.group(2)) / units) if place else None,
+            "shape": (shape.group(1), *(float(v) / units for v in shape.groups()[1:])) if shape else None}
     for entry in section("NETS").group(1).split(";"):
         match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
         if match:
@@ -111,6 +115,17 @@ def read_def(path):
     for rect in re.findall(r"PLACEMENT.*?RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", blockages.group(1) if blockages else ""):
         layout["blockages"].append([float(v) / units for v in rect])
     return layout
+
+
+def read_pin_file(path):
+    pins = {}
+    for line in open(path):
+        match = re.match(r"place_pin -pin_name (\S+) -layer (\S+) -location \{(\S+) (\S+)\}", line)
+        if match:
+            pins[match.group(1)] = (match.group(2), float(match.group(3)), float(match.group(4)))
+        elif line.strip() and not line.startswith("#"):
+            raise ValueError(f"{path}: unparsed line: {line.strip()}")
+    return pins
 
 
 def read_config(path):
@@ -132,7 +147,12 @@ def main():
     parser.add_argument("--config", default=os.path.join(os.path.dirname(__file__), "..", "flow", "config.mk"))
     parser.add_argument("--stage", choices=("global", "placed"), default="placed")
     parser.add_argument("--lef", action="append")
+    parser.add_argument("--base-def", help="the base revision's DEF: check this layout as its narrowed revision")
+    parser.add_argument("--pins", help="this layout's pin placement file")
+    parser.add_argument("--base-pins", help="the base revision's pin placement file")
     args = parser.parse_args()
+    if args.base_def and not (args.pins and args.base_pins):
+        parser.error("--base-def needs --pins and --base-pins")
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
     lefs = args.lef or [os.path.join(platform, name) for name in (
         "sg13g2_stdcell.lef", "RM_IHPSG13_1P_512x64_c2_bm_bist.lef", "RM_IHPSG13_1P_256x64_c2_bm_bist.lef")]
@@ -148,20 +168,42 @@ def main():
     core_y1 += masters[SCAN_FLOP]["size"][1]
     components = layout["components"]
     strip_x = (1.0 - STRIP_SHARE) * die_w
+    reference = None
+    if args.base_def:
+        reference = read_def(args.base_def)
+        base_w, base_h = reference["die"][2], reference["die"][3]
+        base_core = reference["core"]
+        strip_x = (1.0 - STRIP_SHARE) * base_w
     unknown = {c["master"] for c in components.values() if c["master"] not in masters}
     if unknown:
         fail(f"masters without LEF: {sorted(unknown)[:5]}")
 
     # Outline and utilization
     aspect = die_w / die_h
-    if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
-        fail(f"die aspect {aspect:.3f}, target {ASPECT}")
     area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
                for c in components.values() if c["master"] in masters)
     core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
     utilization = area / core_area
-    if not UTILIZATION_LOW <= utilization <= UTILIZATION_HIGH:
-        fail(f"utilization {utilization:.3f}, allowed {UTILIZATION_LOW} to {UTILIZATION_HIGH}")
+    low, high = UTILIZATION_LOW, UTILIZATION_HIGH
+    if reference is None:
+        if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
+            fail(f"die aspect {aspect:.3f}, target {ASPECT}")
+    else:
+        # The same cells in a smaller core: the bounds scale with the core.
+        base_core_area = (base_core[2] - base_core[0]) * (base_core[3] + masters[SCAN_FLOP]["size"][1] - base_core[1])
+        low, high = (bound * base_core_area / core_area for bound in (low, high))
+        if abs(die_h - base_h) > 1e-3 or die_w > (1.0 - STRIP_SHARE) * base_w + 1e-3:
+            fail(f"die {die_w:.2f} x {die_h:.2f} um, expected the base's height {base_h:.2f} and at most "
+                 f"{(1.0 - STRIP_SHARE) * base_w:.2f} um of width")
+        margins = (core_x0, core_y0, die_w - core_x1, die_h - layout["core"][3])
+        base_margins = (base_core[0], base_core[1], base_w - base_core[2], base_h - base_core[3])
+        if any(abs(a - b) > 1e-3 for a, b in zip(margins, base_margins)):
+            fail(f"core margins {margins}, expected the base's {base_margins}")
+        sites = (core_x1 - core_x0) / SITE_X
+        if abs(sites - round(sites)) > 1e-6:
+            fail(f"core width {core_x1 - core_x0:.3f} um is not whole sites")
+    if not low <= utilization <= high:
+        fail(f"utilization {utilization:.3f}, allowed {low:.3f} to {high:.3f}")
 
     # Macros: two columns of facing pairs and the descriptor store
     macros = {n: c for n, c in components.items() if masters.get(c["master"], {}).get("block")}
@@ -208,6 +250,39 @@ def main():
                 if x < x1 + HALO and x + size[0] > x0 - HALO and y < y1 + HALO and y + size[1] > y0 - HALO:
                     fail(f"cell {name} lies in the halo of {mname}")
                     break
+
+    # Macros and pins against the base
+    if reference is not None:
+        for name, macro in macros.items():
+            other = reference["components"].get(name)
+            if not other or (other["at"], other["orient"]) != (macro["at"], macro["orient"]):
+                fail(f"macro {name} at {macro['at']} {macro['orient']}, the base has "
+                     f"{other['at'] if other else None} {other['orient'] if other else None}")
+        east_shift = reference["die"][2] - die_w
+        for port, pin in layout["pins"].items():
+            other = reference["pins"].get(port)
+            if other is None or pin["at"] is None or other["at"] is None:
+                fail(f"pin {port} is missing in one revision")
+                continue
+            moved = side_of(port) == "east"
+            expected = (other["at"][0] - east_shift, other["at"][1]) if moved else other["at"]
+            if abs(pin["at"][0] - expected[0]) > 1e-3 or abs(pin["at"][1] - expected[1]) > 1e-3 \
+                    or pin["shape"] != other["shape"]:
+                fail(f"pin {port} at {pin['at']} {pin['shape']}, expected {expected} {other['shape']} "
+                     f"({'moved with the east edge' if moved else 'as in the base'})")
+        own_file, base_file = read_pin_file(args.pins), read_pin_file(args.base_pins)
+        if set(own_file) != set(base_file):
+            fail(f"pin files name different ports: {sorted(set(own_file) ^ set(base_file))[:5]}")
+        for port in sorted(set(own_file) & set(base_file)):
+            layer, x, y = own_file[port]
+            base_layer, base_x, base_y = base_file[port]
+            if side_of(port) == "east":
+                base_x -= east_shift
+            if layer != base_layer or abs(x - base_x) > 1e-3 or abs(y - base_y) > 1e-3:
+                fail(f"pin file places {port} at {layer} ({x}, {y}), expected {base_layer} ({base_x:.2f}, {base_y})")
+        east_order = lambda pins: [p for _, p in sorted((pins[p][2], p) for p in pins if side_of(p) == "east")]
+        if east_order(own_file) != east_order(base_file):
+            fail("east pins are not in the base's order")
 
     # Pins
     east_pins = []

@@ -1,0 +1,115 @@
+#==============================================================================
+# narrow.mk    Narrowed revision from the base's stitched placement
+#==============================================================================
+
+# Included by the top Makefile after flow.mk. The narrowed revision starts
+# from the base's database after the scan stitch, gets its own outline, grid
+# and east pins, and is then placed, clocked, routed and finished by the
+# base's own stages, run on its own build folder.
+
+NARROW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+NARROW_BUILD   ?= $(NARROW_ROOT)/build/narrow
+NARROW_WORK     = $(NARROW_BUILD)/orfs
+NARROW_RESULTS  = $(NARROW_WORK)/results/ihp-sg13g2/batangas_sic/base
+NARROW_PINS     = $(NARROW_BUILD)/batangas_sic.pins.tcl
+NARROW_INPUTS   = $(NARROW_ROOT)/eco/narrow/outline.tcl $(NARROW_ROOT)/flow/pdn.tcl \
+    $(NARROW_ROOT)/flow/tracks.tcl $(FLOW_CONFIG) $(wildcard $(NARROW_ROOT)/constraints/*.sdc)
+
+NARROW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(NARROW_WORK) \
+    SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SIC_PIN_FILE=$(NARROW_PINS) $(LAYOUT_VARS)
+
+# The base's stages from the clock tree on, on the narrowed build folder.
+# Its placement is made here, so the base's rules for it are set aside.
+NARROW_STAGES = $(MAKE) --no-print-directory -f $(NARROW_ROOT)/flow/flow.mk FLOW_BUILD=$(NARROW_BUILD) \
+    -o $(NARROW_BUILD)/place.hash -o $(NARROW_BUILD)/place.odb
+
+.PHONY: narrow-place narrow-cts narrow-groute narrow-route narrow-final narrow-layout \
+    narrow-route-report narrow-final-report
+
+#------------------------------------------------------------------------------
+# Outline and placement
+#------------------------------------------------------------------------------
+
+$(NARROW_BUILD)/place.hash: $(FLOW_BUILD)/global_place.odb flow-force
+	$(call content_stamp,$@,$(TOOL_VERSIONS),$(FLOW_BUILD)/place.hash $(NARROW_INPUTS))
+
+# The base's database after the pin step holds the stitched chains and no
+# repair buffer yet.
+$(NARROW_BUILD)/outline.odb: $(NARROW_BUILD)/place.hash
+	rm -rf $(NARROW_WORK)
+	mkdir -p $(NARROW_RESULTS)
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc $(ORFS_RESULTS)/2_floorplan.sdc $(NARROW_RESULTS)/
+	SIC_BASE_ODB=$(ORFS_RESULTS)/3_2_place_iop.odb SIC_FLOW=$(NARROW_ROOT)/flow SIC_PIN_FILE=$(NARROW_PINS) \
+	SIC_ODB=$(NARROW_RESULTS)/3_2_place_iop.odb \
+	    $(call layout_script,$(NARROW_ROOT)/eco/narrow/outline.tcl) > $(NARROW_BUILD)/outline.log 2>&1 \
+	    || { tail -20 $(NARROW_BUILD)/outline.log; exit 1; }
+	sed -n '/^Narrowed outline/,$$p' $(NARROW_BUILD)/outline.log
+	cp $(NARROW_RESULTS)/3_2_place_iop.odb $@
+
+$(NARROW_BUILD)/global_place.odb: $(NARROW_BUILD)/outline.odb
+	rm -f $(NARROW_RESULTS)/3_3_* $(NARROW_RESULTS)/3_4_* $(NARROW_RESULTS)/3_5_* $(NARROW_RESULTS)/3_place*
+	$(NARROW_ORFS) do-3_3_place_gp
+	cp $(NARROW_RESULTS)/3_3_place_gp.odb $@
+
+$(NARROW_BUILD)/place.odb: $(NARROW_BUILD)/global_place.odb
+	$(NARROW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(NARROW_RESULTS)/3_place.odb $@
+
+narrow-place: $(NARROW_BUILD)/place.odb
+	$(NARROW_STAGES) place-report
+
+#------------------------------------------------------------------------------
+# Clock tree to the hand-off views
+#------------------------------------------------------------------------------
+
+narrow-cts: $(NARROW_BUILD)/place.odb
+	$(NARROW_STAGES) cts
+
+narrow-groute: $(NARROW_BUILD)/place.odb
+	$(NARROW_STAGES) groute
+
+narrow-route-report: $(NARROW_BUILD)/place.odb
+	$(NARROW_STAGES) route-report
+
+narrow-route: $(NARROW_BUILD)/place.odb
+	$(NARROW_STAGES) route
+
+narrow-final: $(NARROW_BUILD)/place.odb
+	$(NARROW_STAGES) final
+
+narrow-final-report: $(NARROW_BUILD)/place.odb
+	$(NARROW_STAGES) final-report
+
+narrow-layout: $(NARROW_BUILD)/place.odb
+	$(NARROW_STAGES) layout
+
+#------------------------------------------------------------------------------
+# Own checks
+#------------------------------------------------------------------------------
+
+NARROW_CHECKS = $(MAKE) --no-print-directory -f $(NARROW_ROOT)/scripts/checks.mk \
+    FLOW_BUILD=$(NARROW_BUILD) CHECK_BUILD=$(NARROW_ROOT)/build/checks_narrow
+
+NARROW_FLOORPLAN_CHECK = python3 $(NARROW_ROOT)/scripts/check_floorplan.py --stage placed \
+    --base-def $(FLOW_BUILD)/place.def --base-pins $(FLOW_PINS) --pins $(NARROW_PINS)
+
+.PHONY: narrow-own-checks narrow-floorplan-check narrow-floorplan-check-fails
+
+# The reset check's failing case reads only the RTL, so the base runs it.
+narrow-own-checks: narrow-floorplan-check narrow-floorplan-check-fails
+	$(NARROW_CHECKS) check-scan check-scan-fails check-xprop check-clocks check-idle-power
+
+narrow-floorplan-check: $(FLOW_BUILD)/place.def $(NARROW_BUILD)/place.odb
+	$(NARROW_STAGES) $(NARROW_BUILD)/place.def
+	$(NARROW_FLOORPLAN_CHECK) --def $(NARROW_BUILD)/place.def | tail -4
+
+# A west pin moved by one track must fail.
+narrow-floorplan-check-fails: narrow-floorplan-check
+	mkdir -p $(NARROW_ROOT)/build/checks_narrow
+	awk '/^    - pclk \+ NET pclk / { pin = 1 } pin && /FIXED \(/ { $$4 += 420; pin = 0 } { print }' \
+	    $(NARROW_BUILD)/place.def > $(NARROW_ROOT)/build/checks_narrow/moved_pin.def
+	! $(NARROW_FLOORPLAN_CHECK) --def $(NARROW_ROOT)/build/checks_narrow/moved_pin.def \
+	    > $(NARROW_ROOT)/build/checks_narrow/moved_pin.log 2>&1
+	grep '^FAIL: pin pclk' $(NARROW_ROOT)/build/checks_narrow/moved_pin.log
+	@echo "PASS: the floorplan check rejects the moved pin"

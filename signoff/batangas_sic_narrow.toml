@@ -1,0 +1,108 @@
+# =============================================================================
+# batangas_sic_narrow.toml : sign-off configuration of the narrowed revision
+# =============================================================================
+
+include  = "signoff/batangas_sic.limits.toml"
+name     = "batangas_sic_narrow"
+design   = "design.json"
+patience = 2
+
+[files]
+synth = "build/flow/synth/batangas_sic.v"
+def   = "build/narrow/final/batangas_sic.def"
+gds   = "build/narrow/final/batangas_sic.gds"
+
+# Against the base
+
+[frozen]
+start  = "build/flow/final/batangas_sic.def"
+keep   = ["logic", "pin_order", "pins"]
+except = ["det_*", "VDD", "VSS"]
+reason = "the detector port's pins stand on the east edge and move with it; the supply pins are the TopMetal1 straps, which end with the narrowed core"
+
+# Outline: the base's width less a strip of 5%
+
+[[goal]]
+figure = "die_area_um2"
+max    = 4737181
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+# Decks
+# The extra rules of the IHP deck run on one core and take over an hour on
+# this die, as they do at a release, which also leaves them out above 10,000
+# cells.
+
+[decks]
+extra_rules = false
+
+# Memories
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Scan
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# Structure
+
+[[allow]]
+what   = "unread_input"
+names  = ["pwdata[31]"]
+reason = "no register has a writable bit 31: HEAD is 31 bits wide and CTRL 8"
+
+# Power
+
+[power]
+workload = "test=workload"
+from_ns  = "advance_start_ns"
+to_ns    = "advance_end_ns"
+
+# Crossings
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "outside resets, asserted at once and released through reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets itself"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.request_q", "u_csr.acknowledge_q"]
+reason = "request and acknowledge levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.address_q", "u_regs.write_q", "u_regs.write_data_q"]
+reason = "held in pclk registers while the request level is high; the core takes them after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.read_data_q", "u_csr.error_q"]
+reason = "held in clk registers while the acknowledge level is high; the APB side takes them after its synchronized acknowledge rises"
