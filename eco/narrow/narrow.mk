@@ -107,7 +107,7 @@ narrow-floorplan-check: $(FLOW_BUILD)/place.def $(NARROW_BUILD)/place.odb
 # A west pin moved by one track must fail.
 narrow-floorplan-check-fails: narrow-floorplan-check
 	mkdir -p $(NARROW_ROOT)/build/checks_narrow
-	awk '/^    - pclk \+ NET pclk / { pin = 1 } pin && /FIXED \(/ { $$4 += 420; pin = 0 } { print }' \
+	awk '/^    - pclk \+ NET pclk / { pin = 1 } pin && /FIXED \(/ { $$5 += 420; pin = 0 } { print }' \
 	    $(NARROW_BUILD)/place.def > $(NARROW_ROOT)/build/checks_narrow/moved_pin.def
 	! $(NARROW_FLOORPLAN_CHECK) --def $(NARROW_ROOT)/build/checks_narrow/moved_pin.def \
 	    > $(NARROW_ROOT)/build/checks_narrow/moved_pin.log 2>&1
