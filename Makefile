@@ -6,6 +6,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include $(ROOT)/flow/flow.mk
 include $(ROOT)/eco/narrow/narrow.mk
+include $(ROOT)/flow/handoff.mk
 include $(ROOT)/scripts/checks.mk
 -include $(ROOT)/models/model.mk
 
@@ -61,7 +62,7 @@ signoff-function:
 
 # Both revisions to GDS, the whole sign-off of each, then the project's own
 # checks on each. Every step runs, and the target fails if any of them did.
-signoff: layout narrow-layout
+signoff: layout narrow-layout handoff pictures
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/batangas_sic || status=1; \
 	signoff run $(NARROW_CONFIG) --out $(SIGNOFF_OUT)/batangas_sic_narrow || status=1; \
