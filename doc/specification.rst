@@ -473,17 +473,21 @@ interface and this specification. Its runs are listed below.
    reset_core   core reset alone in mid-traffic, access on each port right after
    reset_apb    APB reset alone in mid-traffic, access right after
    hazard       all lanes on one word; bursts behind the moving head; detector on a
-                word under a storm of read-modify-writes
+                word under a storm of read-modify-writes; a detector read moved one
+                edge at a time past a lane's write-back of the same word
    window       window edges, retirement, head and START wraps, reset with old data;
-                detector and lanes against the writer's grant edge
+                detector and lanes against the writer's grant edge; a write-back
+                and the writer moved one edge at a time onto one bank row
    delay        all sixteen delay codes against the model
    detector     share 0 and 15 on each of the eight banks, response back-pressure
    descriptor   rewrites of armed and dispatching slots, invalid lengths, dispatch
                 order
    maxrate      one sample in three cycles with all lanes running; one per cycle
-                against lanes in step on each bank
+                against lanes in step on each bank; the writer's wait bound of
+                four cycles timed on every pair
    apb          register map, errors, head load rules, head load under running
-                lanes, accesses in the first cycle of a core reset
+                lanes, accesses in the first cycle of a core reset and on its
+                first pclk edge
    saturate     subtractions that saturate
    ============ ==================================================================
 

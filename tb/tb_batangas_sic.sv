@@ -263,6 +263,7 @@ module tb_batangas_sic;
   logic [63:0]  captured [$];
   bit           captured_miss [$];
   longint       captured_accept [$];
+  longint       captured_cycle [$];
   longint       det_accept_cycles [$];
 
   bit           outputs_checked = 1'b0;
@@ -404,6 +405,7 @@ module tb_batangas_sic;
           captured.push_back(det_rsp_data);
           captured_miss.push_back(det_rsp_miss);
           captured_accept.push_back(accept_cycle);
+          captured_cycle.push_back(cycle_count);
         end
       end
     end
@@ -418,6 +420,44 @@ module tb_batangas_sic;
     #(PCLK_PERIOD * 0.7);
     if (outputs_checked && (!presetn || pclk_edges_released <= 1) && (pready !== 1'b0 || pslverr !== 1'b0))
       fail($sformatf("APB reset window: pready %b pslverr %b, expected low", pready, pslverr));
+  end
+
+  // Writer wait. det_head moves on the edge that ends the writer's grant
+  // cycle, so the edges from a pair's second sample to that move are a
+  // fixed latency plus the writer's wait for its bank. The base latency is
+  // taken with the lanes idle.
+  bit          wait_watch     = 1'b0;
+  bit          wait_calibrate = 1'b0;
+  int          wait_base      = -1;
+  int          wait_longest   = 0;
+  int          wait_worst     = 0;
+  int          wait_pairs     = 0;
+  longint      pair_edges [$];
+  logic [12:0] watch_head     = '0;
+
+  always @(monitor_tick) begin
+    int latency;
+    if (wait_watch && rst_n && det_head !== watch_head) begin
+      if (pair_edges.size() == 0) begin
+        fail("det_head moved with no sample pair waiting");
+      end else begin
+        latency = int'(cycle_count - pair_edges.pop_front());
+        wait_pairs++;
+        if (wait_calibrate) begin
+          if (wait_base >= 0 && latency != wait_base)
+            fail($sformatf("writer latency %0d edges with the lanes idle, earlier %0d", latency, wait_base));
+          wait_base = latency;
+        end else begin
+          if (latency - wait_base > wait_longest)
+            wait_longest = latency - wait_base;
+          if (latency - wait_base > wait_worst)
+            wait_worst = latency - wait_base;
+          if (latency > wait_base + 4)
+            fail($sformatf("writer waited %0d cycles for its bank, more than four", latency - wait_base));
+        end
+      end
+    end
+    watch_head = det_head;
   end
 
   // ===========================================================================
@@ -527,6 +567,8 @@ module tb_batangas_sic;
       pair_low     = data;
     end else begin
       pair_pending         = 1'b0;
+      if (wait_watch)
+        pair_edges.push_back(cycle_count);
       shadow[bench_head]   = {data, pair_low};
       bench_head           = bench_head + 31'd1;
       if (bench_fill < WINDOW_WORDS)

@@ -60,6 +60,7 @@
     captured.delete();
     captured_miss.delete();
     captured_accept.delete();
+    captured_cycle.delete();
     capture_words = 1'b1;
   endtask
 
@@ -100,6 +101,34 @@
       result = -32768;
     return 16'(result);
   endfunction
+
+  // Base latency from pairs with the lanes idle, then every later pair is
+  // held to it plus the writer's four-cycle wait bound
+  task automatic writer_wait_start();
+    pair_edges.delete();
+    wait_base      = -1;
+    wait_longest   = 0;
+    wait_worst     = 0;
+    wait_pairs     = 0;
+    wait_calibrate = 1'b1;
+    wait_watch     = 1'b1;
+    send_random(8, 3);
+    wait_writer_idle();
+    if (wait_pairs != 4 || wait_base < 0)
+      fail($sformatf("writer calibration saw %0d of 4 pairs written", wait_pairs));
+    wait_calibrate = 1'b0;
+    wait_pairs     = 0;
+  endtask
+
+  task automatic writer_wait_stop(input string what);
+    wait_writer_idle();
+    ticks(4);
+    wait_watch = 1'b0;
+    note($sformatf("%s: %0d pairs written, longest writer wait %0d cycles (base latency %0d edges)", what,
+                   wait_pairs, wait_worst, wait_base));
+    if (pair_edges.size() != 0)
+      fail($sformatf("%s: %0d pairs never moved det_head", what, pair_edges.size()));
+  endtask
 
   // ===========================================================================
   // workload
@@ -645,6 +674,7 @@
     overlap_storm(31'h0322_0005, 1'b1);
     pending_storm(31'h0404_0013);
     pending_storm(31'h0404_0016);
+    lane_read_sweep();
   endtask
 
   // Many bursts with one descriptor on one word, so that the word steps through
@@ -746,6 +776,107 @@
     det_drain();
   endtask
 
+  // A one-word burst and one detector read of its word, the read taken one
+  // edge later in each step. A read granted before the lane's read returns
+  // the old word at the base latency. The first read that reaches the bank
+  // after the lane's read finds its row pending, waits for the write-back
+  // four slots after the read and returns the new word four cycles late. The
+  // next three wait 3, 2 and 1 cycles, and later reads do not wait. DET_SHARE
+  // is 15, so a read that meets the lane's request on the bank goes first.
+  task automatic lane_read_sweep();
+    localparam int LAST_STEP = 64;
+    logic [30:0] word;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] word1;
+    logic [63:0] word3;
+    longint      armed;
+    int          first_done;
+    int          base      = -1;
+    int          extra;
+    int          extras [$];
+    bit          renewed [$];
+    int          first_new = -1;
+    int          settled   = 0;
+    string       pattern   = "";
+
+    reset_both();
+    setup_window(31'h0707_0100, 1200, 3);
+    reg_write(REG_CTRL, ctrl_value(1'b1, 1'b1, 15));
+    word  = bench_head - 31'd300;
+    word1 = {16'h0280, 16'hFE00, 16'h0F0F, 16'h3030};
+    word3 = {random_next(), random_next()};
+    capture_start();
+    det_queue(word[12:0], 1'b1, shadow[word], 1'b1, 1'b0);
+    det_drain();
+    capture_words = 1'b0;
+    old_word = shadow[word];
+
+    for (int step = 2; step <= LAST_STEP && settled < 3; step++) begin
+      first_done = done_log.size();
+      write_burst_words(6'd12, burst_word0({word, 1'b0}, 12'd2, 4'd3, 16'h5A5A), word1, word3);
+      armed = last_desc_transfer;
+      capture_start();
+      monitor_at(armed + step - 1);
+      det_queue(word[12:0], 1'b0, 64'h0, 1'b1, 1'b0);
+      wait_done(first_done + 1, 2000);
+      det_drain();
+      det_queue(word[12:0], 1'b0, 64'h0, 1'b1, 1'b0);
+      det_drain();
+      capture_words = 1'b0;
+      if (captured.size() != 2) begin
+        fail($sformatf("lane read sweep step %0d: %0d responses captured, expected 2", step, captured.size()));
+        break;
+      end
+      if (captured_accept[0] != armed + step)
+        fail($sformatf("lane read sweep step %0d: read taken on edge %0d, wanted %0d", step, captured_accept[0],
+                       armed + step));
+      new_word = captured[1];
+      if (new_word == old_word)
+        fail("lane read sweep: the burst left its word unchanged, so the sweep shows nothing");
+      if (base < 0)
+        base = int'(captured_cycle[0] - captured_accept[0]);
+      extra = int'(captured_cycle[0] - captured_accept[0]) - base;
+      if (captured[0] == old_word) begin
+        renewed.push_back(1'b0);
+        pattern = {pattern, $sformatf(" o%0d", extra)};
+      end else if (captured[0] == new_word) begin
+        renewed.push_back(1'b1);
+        pattern = {pattern, $sformatf(" n%0d", extra)};
+        if (first_new < 0)
+          first_new = extras.size();
+        if (extra == 0)
+          settled++;
+      end else begin
+        renewed.push_back(1'b0);
+        fail($sformatf("lane read sweep step %0d: read returned %h, neither the old word %h nor the new %h", step,
+                       captured[0], old_word, new_word));
+      end
+      extras.push_back(extra);
+      old_word = new_word;
+    end
+    note($sformatf("lane read sweep: o for the old word and n for the new, with the extra latency, by step:%s",
+                   pattern));
+
+    if (first_new < 0) begin
+      fail("lane read sweep: no step's read returned the new word");
+    end else begin
+      for (int index = 0; index < extras.size(); index++) begin
+        if (index < first_new) begin
+          if (extras[index] != 0)
+            fail($sformatf("lane read sweep: a read of the old word came %0d cycles late", extras[index]));
+        end else if (!renewed[index]) begin
+          fail($sformatf("lane read sweep: step %0d returned the old word after an earlier step saw the new one",
+                         index + 2));
+        end else if (extras[index] != ((index - first_new < 4) ? 4 - (index - first_new) : 0)) begin
+          fail($sformatf("lane read sweep: read %0d steps after the first new one came %0d cycles late, expected %0d",
+                         index - first_new, extras[index], (index - first_new < 4) ? 4 - (index - first_new) : 0));
+        end
+      end
+    end
+    check_head_registers();
+  endtask
+
   // ===========================================================================
   // window
   // ===========================================================================
@@ -784,6 +915,7 @@
 
     window_edge_sweep();
     edge_ride();
+    writer_meet_sweep();
   endtask
 
   // Short bursts that start just behind the retiring edge while the writer
@@ -1020,6 +1152,97 @@
     check_head_registers();
   endtask
 
+
+  // A one-word burst at the window's tail against two pairs sent back to
+  // back, which the FIFO holds without a drop. Each step sends the pairs one
+  // edge later against the descriptor write. In the first step whose lane
+  // request is judged at d = 4095 on the edge of the writer's grant, the
+  // read is granted in the cycle before the writer's next word arrives, and
+  // that word shares the read's bank row. It must wait four cycles for the
+  // write-back, reserved four slots after the read, and still hold its own
+  // samples. Later steps find the read earlier and wait 3, 2, 1 and 0
+  // cycles. Earlier steps judge the word at d = 4096 and skip it.
+  task automatic writer_meet_sweep();
+    localparam int LAST_STEP = 64;
+    logic [30:0] head;
+    logic [30:0] word;
+    logic [63:0] word1;
+    logic [63:0] word3;
+    logic [31:0] skips_before;
+    logic [31:0] skips_after;
+    longint      armed;
+    int          first_done;
+    int          skipped;
+    int          waits [$];
+    bit          subtracted [$];
+    int          first_live = -1;
+    int          settled    = 0;
+    string       pattern    = "";
+
+    reset_both();
+    setup_window(31'h0622_7770, 2 * WINDOW_WORDS + 32, 3);
+    reg_write(REG_CTRL, ctrl_value(1'b1, 1'b1, 8));
+    writer_wait_start();
+    word1 = {16'h0400, 16'hFC40, 16'h1357, 16'h2468};
+    word3 = {random_next(), random_next()};
+
+    for (int step = 1; step <= LAST_STEP && settled < 3; step++) begin
+      head = bench_head;
+      word = head - 31'd4095;
+      reg_read(REG_SKIP_COUNT, skips_before);
+      first_done = done_log.size();
+      write_burst_words(6'd9, burst_word0({word, 1'b0}, 12'd2, 4'd5, 16'h3C1F), word1, word3);
+      armed = last_desc_transfer;
+      drive_at(armed + step - 1);
+      wait_longest = 0;
+      for (int index = 0; index < 4; index++)
+        send_sample(random_sample());
+      wait_done(first_done + 1, 2000);
+      wait_writer_idle();
+      reg_read(REG_SKIP_COUNT, skips_after);
+      skipped = int'(skips_after - skips_before);
+      if (skipped > 1)
+        fail($sformatf("writer meet step %0d: %0d words skipped in a one-word burst", step, skipped));
+      if (done_log[done_log.size() - 1].flags !== (skipped > 0))
+        fail($sformatf("writer meet step %0d: done_flags %b with %0d words skipped", step,
+                       done_log[done_log.size() - 1].flags, skipped));
+      waits.push_back(wait_longest);
+      subtracted.push_back(skipped == 0);
+      pattern = {pattern, (skipped > 0) ? " S" : $sformatf(" %0d", wait_longest)};
+      if (skipped == 0 && first_live < 0)
+        first_live = step - 1;
+      if (first_live >= 0 && skipped == 0 && wait_longest == 0)
+        settled++;
+
+      // Both new words hold their samples, the burst's word is retired
+      det_queue_word(head);
+      det_queue_word(head + 31'd1);
+      det_queue_word(word);
+      det_drain();
+    end
+    writer_wait_stop("writer meet sweep");
+    note($sformatf("writer meet sweep: writer wait by step, S for a skipped word:%s", pattern));
+
+    if (first_live < 0) begin
+      fail("writer meet sweep: the lane's word was skipped in every step");
+    end else begin
+      for (int index = 0; index < waits.size(); index++) begin
+        if (index < first_live) begin
+          if (waits[index] != 0)
+            fail($sformatf("writer meet sweep: step %0d skipped the word but the writer waited %0d cycles", index + 1,
+                           waits[index]));
+        end else if (!subtracted[index]) begin
+          fail($sformatf("writer meet sweep: step %0d skipped the word after step %0d had read it", index + 1,
+                         first_live + 1));
+        end else if (waits[index] != ((index - first_live < 4) ? 4 - (index - first_live) : 0)) begin
+          fail($sformatf("writer meet sweep: step %0d waited %0d cycles, expected %0d", index + 1, waits[index],
+                         (index - first_live < 4) ? 4 - (index - first_live) : 0));
+        end
+      end
+    end
+    reg_expect(REG_DROP_COUNT, 0, 32'hFFFF_FFFF, "DROP_COUNT after the writer meet sweep");
+    check_head_registers();
+  endtask
 
   // ===========================================================================
   // delay and saturate
@@ -1430,6 +1653,7 @@
     reset_both();
     setup_window(base, 4096, 3);
     reg_write(REG_CTRL, ctrl_value(1'b1, 1'b1, 15));
+    writer_wait_start();
 
     // Highest rate with every lane and the detector busy
     reader_near = 16;
@@ -1445,7 +1669,7 @@
     join
     wait_done(first_done + 8, 100000);
     reader_stop();
-    wait_writer_idle();
+    writer_wait_stop("one sample in three cycles");
     reg_expect(REG_DROP_COUNT, 0, 32'hFFFF_FFFF, "DROP_COUNT at one sample in three cycles");
     check_head_registers();
     for (int distance = 1500; distance > 0; distance -= 3)
@@ -1771,6 +1995,8 @@
     core_reset_first_access(1'b1, REG_HEAD, id_edges);
     core_reset_first_access(1'b0, REG_DONE_COUNT, id_edges);
     core_reset_first_access(1'b0, REG_STATUS, id_edges);
+    core_reset_first_access(1'b0, REG_STATUS, id_edges, 1'b1);
+    core_reset_first_access(1'b0, REG_CTRL, id_edges, 1'b1);
   endtask
 
   // With the writer disabled and idle a head load is allowed while lanes run.
@@ -1865,7 +2091,10 @@
   // The pclk copy of the core reset asserts at once, so an access whose setup
   // phase follows the first pclk edge after rst_n falls must see it: pslverr
   // with the latency of an ID read, or STATUS.CORE_RESET for the status register.
-  task automatic core_reset_first_access(input bit write, input logic [11:0] addr, input int id_edges);
+  // With on_edge set, rst_n falls inside the setup phase, so the edge that
+  // first samples the transfer is already the first edge of the reset.
+  task automatic core_reset_first_access(input bit write, input logic [11:0] addr, input int id_edges,
+                                         input bit on_edge = 1'b0);
     logic [31:0] data;
     bit          error;
     bit          abandoned;
@@ -1874,20 +2103,36 @@
     int          edges;
 
     @(posedge pclk);
-    #(7.0);
-    rst_n = 1'b0;
-    core_reset_model();
-    @(posedge pclk);
-    first_edge = pclk_count;
-    #(4.0);
-    apb.transfer(write, addr, 32'h0000_0013, data, error, abandoned, cut, 1'b1);
+    if (on_edge) begin
+      first_edge = pclk_count;
+      #(4.0);
+      fork
+        apb.transfer(write, addr, 32'h0000_0013, data, error, abandoned, cut, 1'b1);
+        begin
+          #(3.0);
+          rst_n = 1'b0;
+          core_reset_model();
+        end
+      join
+    end else begin
+      #(7.0);
+      rst_n = 1'b0;
+      core_reset_model();
+      @(posedge pclk);
+      first_edge = pclk_count;
+      #(4.0);
+      apb.transfer(write, addr, 32'h0000_0013, data, error, abandoned, cut, 1'b1);
+    end
     edges = int'(pclk_count - first_edge);
-    note($sformatf("access of 0x%03h (write %b) in the first pclk cycle of a core reset: %0d pclk edges, pslverr %b, data %h",
-                   addr, write, edges, error, data));
+    note($sformatf("access of 0x%03h (write %b) in the first pclk cycle of a core reset, on its edge %b: %0d pclk edges, pslverr %b, data %h",
+                   addr, write, on_edge, edges, error, data));
     if (addr == REG_STATUS) begin
       if (error || data[0] !== 1'b1)
         fail($sformatf("STATUS in the first pclk cycle of a core reset reads %h with pslverr %b, expected CORE_RESET 1",
                        data, error));
+      if (edges != id_edges)
+        fail($sformatf("STATUS read in the first pclk cycle of a core reset took %0d pclk edges, an ID read %0d",
+                       edges, id_edges));
     end else begin
       if (!error)
         fail($sformatf("access to 0x%03h in the first pclk cycle of a core reset ended without pslverr", addr));
