@@ -77,6 +77,10 @@ export HOLD_SLACK_MARGIN = 0.1
 # Every port that switches keeps the buffer that the placement step put at
 # it, which sign-off requires, so timing repair may not remove buffers.
 export SKIP_BUFFER_REMOVAL = 1
+# The narrowed revision may differ from the base only in buffering and
+# sizing. Timing repair otherwise rebuilds cones of logic and swaps pins,
+# so that each layout held logic of its own (433 changes between them).
+export SKIP_PIN_SWAP = 1
 
 #------------------------------------------------------------------------------
 # Routing
