@@ -108,23 +108,28 @@ POWER_BUILD = $(CHECK_BUILD)/power
 POWER_BENCH = -f $(CHECKS_ROOT)/tb/bench.f $(CHECKS_ROOT)/tests/bench/activity_top.sv $(CHECK_NETLIST) $(CHECK_MODELS)
 POWER_SCOPE = activity_top.bench.dut
 
+# The bench's last verdict in log $(1) must be a pass.
+bench_passed = verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(1) | tail -1); echo "$(notdir $(1)): $$verdict"; \
+    test "$$verdict" = "BENCH PASS"
+
 # The idle run counts from its start, reset and setup included. The
 # workload counts over its sustained part, which the bench prints after a
 # first run without the count.
 check-idle-power: $(CHECK_NETLIST)
 	rm -rf $(POWER_BUILD)
 	mkdir -p $(POWER_BUILD)
-	cd $(CHECKS_ROOT) && $(sim_command) --top activity_top $(POWER_BENCH) +test=idle \
+	cd $(CHECKS_ROOT) && $(sim_command) --top activity_top $(POWER_BENCH) +test=idle +scan_out_free \
 	    $(call sim_activity,$(POWER_BUILD)/idle.saif,$(POWER_SCOPE),0) > $(POWER_BUILD)/idle.log 2>&1; \
-	    grep -E '^BENCH (PASS|FAIL)' $(POWER_BUILD)/idle.log | tail -1 | grep .
+	    $(call bench_passed,$(POWER_BUILD)/idle.log)
 	cd $(CHECKS_ROOT) && $(sim_command) --top tb_batangas_sic -f tb/bench.f $(CHECK_NETLIST) $(CHECK_MODELS) \
-	    +test=workload > $(POWER_BUILD)/workload_window.log 2>&1; \
-	    grep -E '^BENCH (PASS|FAIL)' $(POWER_BUILD)/workload_window.log | tail -1 | grep .
+	    +test=workload +scan_out_free > $(POWER_BUILD)/workload_window.log 2>&1; \
+	    $(call bench_passed,$(POWER_BUILD)/workload_window.log)
 	cd $(CHECKS_ROOT) && from=$$(sed -n 's/^FIGURE advance_start_ns //p' $(POWER_BUILD)/workload_window.log); \
 	    to=$$(sed -n 's/^FIGURE advance_end_ns //p' $(POWER_BUILD)/workload_window.log); \
 	    test -n "$$from" && test -n "$$to" || { echo "FAIL: the workload printed no advance window"; exit 1; }; \
 	    echo "workload window $$from to $$to ns"; \
-	    $(sim_command) --top activity_top $(POWER_BENCH) +test=workload +activity_from_ns=$$from +activity_to_ns=$$to \
+	    $(sim_command) --top activity_top $(POWER_BENCH) +test=workload +scan_out_free \
+	        +activity_from_ns=$$from +activity_to_ns=$$to \
 	        $(call sim_activity,$(POWER_BUILD)/workload.saif,$(POWER_SCOPE),$$from) > $(POWER_BUILD)/workload.log 2>&1; \
 	    grep "^ACTIVITY to $$to ns" $(POWER_BUILD)/workload.log
 	for run in idle workload; do \

@@ -337,13 +337,17 @@ module tb_batangas_sic;
   // Monitors
   // ===========================================================================
 
+  // In a four-state gate netlist the clk chains end on flip-flops without a
+  // reset, so +scan_out_free leaves scan_out out of the known-output check.
+  bit scan_out_checked = !$test$plusargs("scan_out_free");
+
   // Reset windows, known outputs, done records and held descriptor writes
   always @(monitor_tick) begin
     logic [5:0] slot;
 
     if (outputs_checked && $isunknown({desc_ready, det_req_ready, det_rsp_valid, det_rsp_data, det_rsp_miss,
                                        det_head, done_valid, done_slot, done_flags, prdata, pready, pslverr,
-                                       scan_out}))
+                                       scan_out & {8{scan_out_checked}}}))
       fail("an output is unknown after reset");
 
     if (outputs_checked && (!rst_n || clk_edges_released <= 1)) begin
