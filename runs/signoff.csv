@@ -15,3 +15,19 @@ batangas_sic,setup_slack_ns,0.455916
 batangas_sic,synth_cells,67710
 batangas_sic,timed_endpoints,69740
 batangas_sic,wire_length_um,5.76739e+06
+batangas_sic_narrow,bench_advance_cycles,50908
+batangas_sic_narrow,bench_advance_end_ns,630248
+batangas_sic_narrow,bench_advance_start_ns,205977
+batangas_sic_narrow,cell_area_um2,1.23914e+06
+batangas_sic_narrow,core_area_um2,4.56547e+06
+batangas_sic_narrow,die_area_um2,4.73655e+06
+batangas_sic_narrow,excepted_endpoints,1020
+batangas_sic_narrow,exceptions,13
+batangas_sic_narrow,hold_slack_ns,0.045662
+batangas_sic_narrow,max_delays_ns,48.333
+batangas_sic_narrow,period_ns,8.333
+batangas_sic_narrow,power_mw,108.546
+batangas_sic_narrow,setup_slack_ns,0.231869
+batangas_sic_narrow,synth_cells,67710
+batangas_sic_narrow,timed_endpoints,69740
+batangas_sic_narrow,wire_length_um,5.59253e+06

@@ -17,8 +17,8 @@ gds   = "build/narrow/final/batangas_sic.gds"
 [frozen]
 start  = "build/flow/final/batangas_sic.def"
 keep   = ["logic", "pin_order", "pins"]
-except = ["det_*", "VDD", "VSS"]
-reason = "the detector port's pins stand on the east edge and move with it; the supply pins are the TopMetal1 straps, which end with the narrowed core"
+except = ["det_*"]
+reason = "the detector port's pins stand on the east edge and move with it, at their base y and in their base order"
 
 # Outline: the base's width less a strip of 5%
 
