@@ -13,6 +13,8 @@ include $(ROOT)/scripts/checks.mk
 SIGNOFF_CONFIG = signoff/batangas_sic.toml
 NARROW_CONFIG  = signoff/batangas_sic_narrow.toml
 SIGNOFF_OUT    = build/signoff
+# The release bars: nothing may be open, and the record is compared.
+SIGNOFF_FLAGS ?= --release
 
 .DEFAULT_GOAL := all
 
@@ -60,14 +62,20 @@ floorplan-check-fails:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-# Both revisions to GDS, the whole sign-off of each, then the project's own
-# checks on each. Every step runs, and the target fails if any of them did.
+# Both revisions to GDS, the whole sign-off of each, and the project's own
+# checks on each beside them on the remaining cores. Every step runs, and
+# the target fails if any of them did.
+SIGNOFF_JOBS ?= 10
+
 signoff: layout narrow-layout handoff pictures
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/batangas_sic || status=1; \
-	signoff run $(NARROW_CONFIG) --out $(SIGNOFF_OUT)/batangas_sic_narrow || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory narrow-own-checks || status=1; \
+	@mkdir -p $(SIGNOFF_OUT); status=0; \
+	{ $(MAKE) --no-print-directory own-checks; base=$$?; $(MAKE) --no-print-directory narrow-own-checks; \
+	  narrow=$$?; echo "OWN CHECKS: base exit $$base, narrowed exit $$narrow"; \
+	  [ $$base -eq 0 ] && [ $$narrow -eq 0 ]; } > $(SIGNOFF_OUT)/own_checks.log 2>&1 & checks=$$!; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/batangas_sic || status=1; \
+	signoff run $(NARROW_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/batangas_sic_narrow || status=1; \
+	wait $$checks || status=1; \
+	grep -h -e '^[A-Z ]*PASS' -e 'FAIL' -e '^OWN CHECKS' $(SIGNOFF_OUT)/own_checks.log; \
 	exit $$status
 
 own-checks: check-scan check-scan-fails check-xprop check-xprop-fails check-clocks check-idle-power
