@@ -75,7 +75,7 @@ leave them out of their clock-to-output arcs. With the derates reset, the
 block's clock-to-output equals the model's, and with them in place it is
 5% longer or shorter. A chip that reads the models therefore matches the
 block only if it derates cell delays as the block does and leaves check
-arcs underated. The clock-to-output arcs are compared against the block's
+arcs as they stand. The clock-to-output arcs are compared against the block's
 timing without the derates.
 
 Every table is read by bilinear interpolation at two points:

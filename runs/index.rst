@@ -23,8 +23,15 @@ Area is the synthesized standard-cell area without the 1.294 mm2 of macros.
    05    coverage and mutants    RTL           -            -            -            -         -          -
    06    first whole sign-off    GDS           +0.339       0            +0.057       0         0          0.984
    07    sign-off of the base    GDS           +0.456       0            +0.045       0         0          0.984
+   08    narrowed, 1st run       GDS           +0.400       0            +0.082       944 red.  0          0.984
+   08    base, rebuilt           GDS           +0.341       0            +0.049       1,476 red 0          0.984
+   08    narrowed, 2nd run       GDS           +0.232       0            +0.046       855 red.  0          0.984
+   09    hand-off views          GDS           -            -            -            -         -          -
    ===== ======================= ============= ============ ============ ============ ========= ========== ===========
 
 Hold in run 03 is the worst at either corner with ideal clocks and no hold
 repair (the descriptor store's data input). Overflow in run 04 is over raw
-track capacity; 7,845 gcell edges are over the reduced capacity.
+track capacity; 7,845 gcell edges are over the reduced capacity. From run 08
+on, overflow counts the gcell edges over the reduced capacity at global
+route, and both revisions routed to zero violations from it. Runs 08 and
+10 give the sign-off command's setup slack at slow and hold slack at fast.

@@ -2,19 +2,19 @@ name,figure,value
 batangas_sic,bench_advance_cycles,50908
 batangas_sic,bench_advance_end_ns,630248
 batangas_sic,bench_advance_start_ns,205977
-batangas_sic,cell_area_um2,1.23797e+06
+batangas_sic,cell_area_um2,1.24444e+06
 batangas_sic,core_area_um2,4.81008e+06
 batangas_sic,die_area_um2,4.98651e+06
 batangas_sic,excepted_endpoints,1020
 batangas_sic,exceptions,13
-batangas_sic,hold_slack_ns,0.045158
+batangas_sic,hold_slack_ns,0.048734
 batangas_sic,max_delays_ns,48.333
 batangas_sic,period_ns,8.333
-batangas_sic,power_mw,114.586
-batangas_sic,setup_slack_ns,0.455916
+batangas_sic,power_mw,111.783
+batangas_sic,setup_slack_ns,0.340822
 batangas_sic,synth_cells,67710
 batangas_sic,timed_endpoints,69740
-batangas_sic,wire_length_um,5.76739e+06
+batangas_sic,wire_length_um,5.62895e+06
 batangas_sic_narrow,bench_advance_cycles,50908
 batangas_sic_narrow,bench_advance_end_ns,630248
 batangas_sic_narrow,bench_advance_start_ns,205977

@@ -1,0 +1,549 @@
+.. ===========================================================================
+.. integration.rst : integration notes for the chip team
+.. ===========================================================================
+
+==============================
+Batangas-SIC Integration Notes
+==============================
+
+1 Design
+========
+
+``batangas_sic`` is a hard block in IHP SG13G2. Its core runs on ``clk`` at
+120 MHz and its APB slave on ``pclk``, and it contains four replica lanes,
+eight RM_IHPSG13_1P_512x64_c2_bm_bist window banks and one
+RM_IHPSG13_1P_256x64_c2_bm_bist descriptor store. The ports and registers
+are given in the Batangas-SIC Interface and the design in the Batangas-SIC
+Specification.
+
+The block is delivered in two revisions, both built from the RTL frozen at
+commit 9dbbdf4 and held to the same sign-off limits. The base revision is
+the layout of run 08, which gave SIGNOFF PASS. The narrowed revision gives
+up a strip of 5% of the width on the east edge to the detector slice of the
+next stepping. It keeps the netlist logic, macro places and west, north and
+south pins of the base, and is to differ from it only in buffering and
+sizing, which the frozen check of its sign-off tests (section 8). Its
+sign-off gave SIGNOFF PASS (run 08).
+
+Base figures below come from run 08 (build folder ``build/flow``) unless
+another source is named. Narrowed figures come from the narrowed build
+(``build/narrow``), its own checks (``build/checks_narrow``) and its whole
+sign-off (``build/signoff/batangas_sic_narrow``). Coordinates are in
+micrometres, with x to the east and y to the north from the lower left
+corner of the die.
+
+2 Outline
+=========
+
+2.1 Die and core
+----------------
+
+Both revisions have the same height, core margins and row height. The
+narrowed die ends 141.60 um further west, which is the 5% strip rounded up
+to whole placement sites of 0.48 um, so its core is 5,506 sites wide. The
+base outline is derived in the Batangas-SIC Specification, section 8.1.
+
+.. table:: Outline of both revisions
+
+   ================================== ======================= =======================
+   Quantity                           Base                    Narrowed
+   ================================== ======================= =======================
+   Die width                          2,824.80 um             2,683.20 um
+   Die height                         1,765.26 um             1,765.26 um
+   Die area                           4,986,506 um2           4,736,546 um2
+   Core, x                            20.16 to 2,804.64 um    20.16 to 2,663.04 um
+   Core, y                            18.90 to 1,746.36 um    18.90 to 1,746.36 um
+   Core margins, east and west        20.16 um                20.16 um
+   Core margins, north and south      18.90 um                18.90 um
+   Core area                          4,810,078 um2           4,565,469 um2
+   Utilization (cells and macros)     52.8%                   55.5%
+   ================================== ======================= =======================
+
+The sign-off configuration of the narrowed revision holds its die area to at
+most 0.95 of the base die area, which is 4,737,181 um2.
+
+2.2 Macros
+----------
+
+The macros are fixed at the same places in both revisions. The table gives
+the lower left corner and orientation of each, as written in the DEF. A
+window bank is 784.48 x 191.34 um and the descriptor store
+784.48 x 118.78 um.
+
+.. table:: Macro places
+
+   ============================================ =========== =========== ===========
+   Instance                                     x (um)      y (um)      Orientation
+   ============================================ =========== =========== ===========
+   u_arbiter.g_bank[0].u_bank.u_sram.u_sram     20.16       332.64      FS
+   u_arbiter.g_bank[1].u_bank.u_sram.u_sram     20.16       665.28      N
+   u_arbiter.g_bank[2].u_bank.u_sram.u_sram     20.16       899.64      FS
+   u_arbiter.g_bank[3].u_bank.u_sram.u_sram     20.16       1,232.28    N
+   u_arbiter.g_bank[4].u_bank.u_sram.u_sram     1,838.88    332.64      FS
+   u_arbiter.g_bank[5].u_bank.u_sram.u_sram     1,838.88    665.28      N
+   u_arbiter.g_bank[6].u_bank.u_sram.u_sram     1,838.88    899.64      FS
+   u_arbiter.g_bank[7].u_bank.u_sram.u_sram     1,838.88    1,232.28    N
+   u_desc.u_ram.u_sram                          929.28      1,625.40    N
+   ============================================ =========== =========== ===========
+
+The east bank column ends at x = 2,623.36 um, 59.84 um inside the narrowed
+die edge.
+
+3 Pins
+======
+
+3.1 Signal pins
+---------------
+
+The block has 313 signal pins. West and east pins are on Metal3 at a pitch
+of 2.10 um, each shape 0.72 um deep from the die edge and 0.20 um wide.
+North and south pins are on Metal2 at a pitch of 1.92 um, each shape 0.20 um
+wide and 0.72 um deep. The pin file of each revision
+(``batangas_sic.pins.tcl`` in its build folder) gives the centre of every
+shape.
+
+The table lists the pin groups by edge. Ports within a group are placed in
+the order given, from south to north on the west and east edges and from
+west to east on the north and south edges. Bus bits follow the same
+direction from bit 0.
+
+.. table:: Signal pins by edge and interface (base revision)
+
+   ====== ========== ============================================= ===== ======= ========================
+   Edge   Interface  Ports in order                                Pins  Layer   Span (um)
+   ====== ========== ============================================= ===== ======= ========================
+   West   Sample     smp_data, smp_valid                           33    Metal3  y 122.22 to 189.42
+   West   APB        pslverr, pready, prdata, pwdata, pwrite,      83    Metal3  y 1,518.72 to 1,690.92
+                     penable, psel, paddr, presetn, pclk
+   North  Descriptor desc_valid, desc_ready, desc_addr, desc_data  74    Metal2  x 1,251.36 to 1,391.52
+   South  Test       scan_en, test_mode, scan_in, scan_out         18    Metal2  x 689.76 to 722.40
+   South  Clock      clk, rst_n                                    2     Metal2  x 1,411.68 to 1,413.60
+   South  Done       done_valid, done_slot, done_flags             8     Metal2  x 1,453.44 to 1,466.88
+   East   Detector   det_req_valid, det_req_ready, det_req_addr,   95    Metal3  y 57.12 to 254.52
+                     det_rsp_valid, det_rsp_ready, det_rsp_data,
+                     det_rsp_miss, det_head
+   ====== ========== ============================================= ===== ======= ========================
+
+No register reads ``pwdata[31]``, because no register has a writable bit 31.
+
+3.2 Pins in the narrowed revision
+---------------------------------
+
+All 218 west, north and south pins lie west of the strip and keep their
+places, layers and sizes in the narrowed revision. The 95 detector pins keep
+their layer, size, order and y, and move west with the edge by 141.60 um, so
+their centres lie at x = 2,682.84 um instead of 2,824.44 um. Both statements
+were checked between the pin files (``build/flow/batangas_sic.pins.tcl`` and
+``build/narrow/views/batangas_sic.pins.tcl``, the second read back from the
+routed narrowed layout) and between the pin shapes of the two abstract LEFs.
+Routes to the west, north and south pins therefore need no change when one
+revision replaces the other.
+
+4 Supply and Power Grid
+=======================
+
+4.1 Grid and supply pins
+------------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAM periphery and
+array supplies are joined to ``VDD`` inside the block. Signals are routed on
+Metal1 to Metal5, the grid uses Metal5 and TopMetal1, and TopMetal2 is left
+to the chip.
+
+.. table:: Grid layers
+
+   ========== =========== ============ ============================================
+   Layer      Runs        Width        Use
+   ========== =========== ============ ============================================
+   Metal1     east-west   0.44 um      rails along the standard-cell rows
+   Metal5     east-west   1.00 um      one strap pair every 40 rows (151.20 um)
+   Metal5     east-west   2.00 um      straps at 20 um pitch over each SRAM
+   TopMetal1  north-south 10.00 um     straps and supply pins, 75.60 um pitch a net
+   ========== =========== ============ ============================================
+
+The TopMetal1 straps are the supply pins of the block. Each runs over the
+core height, from y = 18.27 um (VSS) or 18.68 um (VDD) to 1,746.58 um or a
+little beyond. A VDD strap lies 18 um east of its VSS strap, with 8 um
+between them. The abstract LEF blocks Metal1 to TopMetal1 over the whole
+die, so chip wiring can cross the block on TopMetal2 only. The chip's
+TopMetal2 straps should run east and west over the block and drop onto the
+TopMetal1 pins along their length.
+
+.. table:: TopMetal1 supply pins
+
+   ============================ ============================ ============================
+   Figure                       Base                         Narrowed
+   ============================ ============================ ============================
+   Straps per net               37                           35
+   First VSS strap, x           28.76 to 38.76 um            28.76 to 38.76 um
+   First VDD strap, x           46.76 to 56.76 um            46.76 to 56.76 um
+   Last VSS strap, x            2,750.36 to 2,760.36 um      2,599.16 to 2,609.16 um
+   Last VDD strap, x            2,768.36 to 2,778.36 um      2,617.16 to 2,627.16 um
+   ============================ ============================ ============================
+
+The narrowed straps stand at the same x as the first 35 pairs of the base,
+so the narrowed revision lacks only the two easternmost pairs. The figures
+are read from the abstract LEF of each revision.
+
+4.2 Static IR drop
+------------------
+
+The limit of 3% per rail holds for the chip as a whole, and the drop of the
+block adds to that of the chip grid above it. The sign-off command measured
+the static drop of the block at the typical corner (1.20 V) with the
+activity of the workload run. Its analysis feeds every TopMetal1 pin shape
+ideally along its full length, so the figure is an estimate of the share of
+the block alone, from the TopMetal1 pins down to the cells. The drop in the
+chip's TopMetal2 grid, in the vias onto the pins and along each strap
+between the chip's feed points comes on top.
+
+.. table:: Static IR drop, block share
+
+   ============================ ============================ ============================
+   Figure                       Base (run 08)                Narrowed
+   ============================ ============================ ============================
+   VDD                          0.737 mV (0.061%)            0.672 mV (0.056%)
+   VSS                          0.653 mV (0.054%)            0.684 mV (0.057%)
+   Left to the chip grid        2.94% (35.3 mV at 1.20 V)    2.94% (35.3 mV at 1.20 V)
+   ============================ ============================ ============================
+
+The grid was sized by hand for 0.24 A with each strap fed only at its north
+and south ends. On that estimate the worst TopMetal1 strap drops a further
+5.9 mV (0.55%), which no run has measured.
+
+4.3 Power
+---------
+
+Power is given at the typical corner. Full load is the workload run of the
+bench over its advance window, and idle is the idle run, with samples
+stopped and no descriptors.
+
+.. table:: Power at typical
+
+   ========================================== ====================== ======================
+   Figure                                     Base (run 08)          Narrowed
+   ========================================== ====================== ======================
+   Full load, whole block (sign-off)          111.8 mW               108.6 mW
+   Full load, SRAMs (sign-off)                14.5 mW                14.5 mW
+   Full load, clock network (sign-off)        21.8 mW                18.4 mW
+   Full load, standard cells (idle script)    84.5 mW                81.2 mW
+   Idle, standard cells (idle script)         1.94 mW                1.84 mW
+   Idle over full load, standard cells        2.3%                   2.3%
+   ========================================== ====================== ======================
+
+The idle power script works from simulations of its own, so its full-load
+figures lie below those of the sign-off command (98.9 mW for the whole
+block in the base, with 14.5 mW in the SRAMs). Its ratio of idle to full load is the figure held to the
+limit of 15%. The script writes its results to ``build/checks/power`` for
+the base and ``build/checks_narrow/power`` for the narrowed revision.
+
+5 Clocks
+========
+
+5.1 Clock ports
+---------------
+
+``clk`` and ``pclk`` are asynchronous in every mode. Uncertainty is 0.25 ns
+for setup and 0.05 ns for hold on both, with derates of 5% early and late on
+cells and nets.
+
+.. table:: Clocks
+
+   ===== ===================== ============ ============ ============
+   Clock Pin                   func period  shift        capture
+   ===== ===================== ============ ============ ============
+   clk   south, x 1,411.68     8.333 ns     40 ns        40 ns
+   pclk  west, y 1,690.92      20 ns        40 ns        40 ns
+   ===== ===================== ============ ============ ============
+
+5.2 Tree and clock gates
+------------------------
+
+``clk`` enters at the centre of the south edge, where an input buffer drives
+the trunk to a root buffer at the centre of the die. In the narrowed
+revision the root moves with the centre to x = 1,341.6 um while the pin
+stays in place. The root drives three branch buffers. One feeds the unit
+gates of the four lanes, the arbiter, the writer, the detector port and the
+descriptor store, one feeds the eight bank gates, and one feeds the 222
+registers that no gate covers. The sixteen unit gates (sg13g2_slgcp_1) stand
+in two columns 12 um either side of the root, and their enables are ORs of
+registered signals (Batangas-SIC Specification, section 5.5). Synthesis adds
+15 register-level gates of four or more flip-flops, seven below the unit
+gates and eight on ``pclk``. ``pclk`` has a tree of its own from its west
+pin.
+
+The clock tree script takes the latest late arrival against the earliest
+early one with the 5% derates, so its figures read above those of the
+sign-off command. The sign-off command gives the mean arrival at the
+registers, which is also the reference of the port budgets (section 6).
+
+.. table:: Insertion delay and skew (ns)
+
+   ========================================= ====== ========= ========= ============ ============
+   Figure                                    Limit  Base slow Base fast Narrowed     Narrowed
+                                                                        slow         fast
+   ========================================= ====== ========= ========= ============ ============
+   clk insertion delay, clock tree script    2.7    1.872     0.840     2.017        0.915
+   clk skew, clock tree script               0.6    0.485     0.232     0.386        0.219
+   clk mean arrival, sign-off                none   1.629     0.724     1.815        0.804
+   pclk mean arrival, sign-off               none   0.601     0.258     0.581        0.252
+   clk port register skew, sign-off (func)   0.5    0.091     0.058     0.093        0.065
+   ========================================= ====== ========= ========= ============ ============
+
+The base figures of the clock tree script are in ``build/checks/clocks`` and
+those of the narrowed revision in ``build/checks_narrow/clocks``. The
+sign-off command also reports a skew of 0.323 ns and a clock pin slew of
+133 ps at typical (limit 150 ps) for the base (run 08), and 0.204 ns and
+108 ps for the narrowed revision.
+
+5.3 Idle
+--------
+
+With samples stopped and no descriptors, each unit gate closes on its
+enable, and only the clock root, the gates, the APB side, the core registers
+and the done queue keep toggling. No register setting is needed for this.
+The idle standard-cell power is 2.3% of that at full load in the base and
+2.3% in the narrowed revision (limit 15%, section 4.3). The unit gates
+take ``scan_en`` as their test enable, so ``scan_en`` held high opens them
+all and the idle saving is lost.
+
+6 Port Budgets
+==============
+
+A budget is the delay that the chip may spend outside the block. It is
+counted from the clock edge at the registers of the block, taken as their
+mean arrival at each corner (section 5.2), and not from the clock pin. The
+chip tree should therefore reach the ``clk`` pin earlier than the chip
+registers by the insertion delay of the block. Inputs are driven by an
+sg13g2_buf_2, outputs drive 20 fF and fanout is limited to 8, in all modes.
+Minimum delays are zero, so each side must meet hold with its own delay
+alone.
+
+The table gives the budgets in func mode.
+
+.. table:: Port budgets, func mode (ns)
+
+   ============ ================================== ===== ===== ============== ==============
+   Interface    Ports                              Edge  Clock Input max/min  Output max/min
+   ============ ================================== ===== ===== ============== ==============
+   Sample       smp_valid, smp_data                west  clk   3.3 / 0        none
+   Descriptor   desc_valid, desc_addr, desc_data,  north clk   4.5 / 0        4.5 / 0
+                desc_ready
+   Detector     det_*                              east  clk   3.8 / 0        3.8 / 0
+   Burst done   done_valid, done_slot, done_flags  south clk   none           4.2 / 0
+   APB          paddr, psel, penable, pwrite,      west  pclk  8.0 / 0        8.0 / 0
+                pwdata, prdata, pready, pslverr
+   Test         scan_en, test_mode                 south clk   held low       none
+   Scan         scan_in[6:0], scan_out[6:0]        south clk   held low       hold only
+   Scan         scan_in[7], scan_out[7]            south pclk  held low       hold only
+   Reset        rst_n, presetn                     south clk,  asynchronous   none
+                                                   west  pclk
+   ============ ================================== ===== ===== ============== ==============
+
+In the shift and capture modes each port has 8.0 ns of the 40 ns period as
+input or output budget against its clock, with minimum delays of zero.
+``scan_out`` setup is not timed in func mode, because nothing observes it
+there. All port paths met their budgets in all modes and corners in run 08.
+The worst at slow in func mode was the output ``done_slot[3]``, with
++1.408 ns of slack. The worst port path of the narrowed revision is the
+output ``done_slot[1]``, with +0.873 ns.
+
+7 Resets, Test Mode and Scan
+============================
+
+7.1 Resets
+----------
+
+Both resets are active low and asserted asynchronously. Each is released
+through a two-stage synchronizer on its clock, so logic leaves reset on the
+second rising edge after the reset input rises. What each reset does alone
+is given in the Batangas-SIC Interface, section 2.
+
+.. table:: Resets
+
+   ======== ===== ====================================================================
+   Port     Clock Synchronizers
+   ======== ===== ====================================================================
+   rst_n    clk   one on ``clk``, and one on ``pclk`` that asserts at once
+   presetn  pclk  one on ``pclk``
+   ======== ===== ====================================================================
+
+In func mode the chip need not time either reset to a clock. The raw
+assertion is bounded to one core period inside the block and has no hold
+check, and the release is timed inside on each clock. With ``test_mode``
+high the synchronizers are bypassed, so the tester drives both resets as
+inputs within the 8 ns budget of the test modes.
+
+7.2 Modes
+---------
+
+``test_mode`` and ``scan_en`` select the mode. In functional use both must
+be held low. Func mode timing takes ``scan_in`` as low as well, but
+``scan_in`` reaches only the scan multiplexers, which a low ``scan_en``
+deselects.
+
+.. table:: Modes
+
+   ======= ========= ======= ================================================
+   Mode    test_mode scan_en Use
+   ======= ========= ======= ================================================
+   func    0         0       normal operation
+   shift   1         1       all chains shift at 25 MHz on clk and pclk
+   capture 1         free    capture, with scan_en driven by the tester
+   ======= ========= ======= ================================================
+
+7.3 Scan chains
+---------------
+
+The block has eight chains of scan flip-flops (sg13g2_sdfrbpq_1, some sized
+up to sg13g2_sdfrbpq_2), 8,738 in all. Chain ``n`` runs from ``scan_in[n]``
+to ``scan_out[n]``. Chains 0 to 6 are clocked by ``clk`` and chain 7 by
+``pclk``, so the tester must clock both during shift. A full load takes
+1,237 shift cycles, or 49.5 us at 40 ns.
+
+.. table:: Scan chains
+
+   ======= ===== ========
+   Chain   Clock Flops
+   ======= ===== ========
+   0       clk   1,237
+   1       clk   1,237
+   2       clk   1,237
+   3       clk   1,236
+   4       clk   1,237
+   5       clk   1,237
+   6       clk   1,236
+   7       pclk  81
+   ======= ===== ========
+
+The floorplan check prints these lengths for the placed base
+(``scripts/check_floorplan.py --def build/flow/place.def --stage placed``),
+and printed the same for the narrowed placement, which takes its chains from
+the base unchanged.
+
+``scan_out[6:0]`` stay unknown after reset in a four-state simulation,
+because each ``clk`` chain ends on a flip-flop without a reset.
+``scan_out[7]`` is known. Outside test the scan outputs follow the last
+flip-flop of each chain and toggle, so the chip should ignore them there,
+and a four-state chip simulation should expect ``scan_out[6:0]`` to be
+unknown.
+
+8 Choosing a Revision
+=====================
+
+The base revision is for the present stepping, in which the detector slice
+east of the block keeps its size. The narrowed revision is for the next
+stepping, in which the detector slice grows into the strip, pending the
+customer's approval of a longer preamble. The two have the same ports,
+function, scan chains, budgets and limits, so the chip can take either
+without a change to its logic, its constraints or any route to the west,
+north and south pins. A change of revision moves the detector routes
+141.60 um west at the same y and takes the two easternmost supply pairs out
+from under the chip's TopMetal2 grid.
+
+The narrowed revision starts from the base database after the scan stitch.
+Its outline, rows, tracks and grid are made again for the new core, and the
+546 cells that stood in the strip are placed again with the rest. The clock
+tree, timing repair and routing then run again, with buffering and sizing as
+the only changes allowed to the netlist. The sign-off command's frozen check
+compares the narrowed layout with the base and requires the same logic, pin
+order and pins, the detector pins excepted. It passed on all four items
+(run 08), with 4,569 cells added, 5,326 removed and 4,178 resized, all
+buffers, inverter pairs and sizes.
+
+The table compares the main figures of the two revisions.
+
+.. table:: Figures of the two revisions
+
+   ================================== ====================== ======================
+   Figure                             Base (run 08)          Narrowed
+   ================================== ====================== ======================
+   Placed cells                       83,630                 82,893
+   Setup slack, slow                  +0.341 ns              +0.232 ns
+   Hold slack, fast                   +0.049 ns              +0.046 ns
+   Wire length                        5.63 m                 5.59 m
+   DRC markers                        0                      0
+   Sign-off verdict                   SIGNOFF PASS           SIGNOFF PASS
+   ================================== ====================== ======================
+
+9 Hand-off Views
+================
+
+Each build folder holds the routed views of its revision. The timing models
+are written at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C) corners.
+
+.. table:: Views in each build folder
+
+   ======================================= ================================================
+   File                                    Content
+   ======================================= ================================================
+   final/batangas_sic.gds                  layout, SRAMs included
+   final/batangas_sic.def                  routed layout
+   final/batangas_sic.v                    routed netlist
+   final/batangas_sic_{slow,typ,fast}.spef extracted parasitics by corner
+   final/batangas_sic.sdc                  constraints written with the layout
+   views/batangas_sic.lef                  abstract
+   views/batangas_sic_{slow,typ,fast}.lib  timing models by corner
+   views/batangas_sic.pins.tcl             pin places read back from the routed layout
+   ======================================= ================================================
+
+``make handoff`` collects these views of each revision into
+``build/handoff/base`` and ``build/handoff/narrow``, with the SDC of each
+mode, the pin file that the floorplan wrote, and a manifest of each file's
+SHA-256, commit and stage. It also compares the timing models with the
+block's own timing at each corner on 216 port arcs of each revision. In
+run 09 every arc agreed within 6.4 ps, against a bound of 20 ps or 1%. The
+models hold the block's 5% derates in their setup and hold arcs but not in
+their clock-to-output arcs, so the chip should derate the models' cell
+delays as the block does and leave their check arcs as they stand.
+
+The SDC written with the layout is in flow mode, which is func mode with
+``scan_en`` and ``test_mode`` left free and 2 ns budgets on the test ports.
+The block is signed off against the modes of ``constraints/func.sdc``,
+``shift.sdc`` and ``capture.sdc`` instead. Once the clock tree is built,
+every budget names a register clock pin inside the block as the reference of
+the mean arrival, so these SDC files apply with the netlist and SPEF and not
+with a timing model. The timing models were written from the flow-mode SDC
+without its driving cells. Path exceptions with ``-through`` or ``-to``
+points are not carried into them, so a model can be tighter than the block.
+
+10 What Was Not Checked
+=======================
+
+The following were not checked, or were checked only in part.
+
+* The extra rules of the IHP deck were not run, because the sign-off
+  configuration sets ``extra_rules = false``, and the sign-off command
+  leaves them out above 10,000 cells in any case. Density was not checked.
+* The SRAMs are black boxes in DRC and LVS, and their views are those of
+  the kit. The checker of the router skips some LEF58_ENCLOSURE rules.
+* The kit has SRAM Liberty models at slow, typical and fast, so timing does
+  not rest on a typical-only model. The fast SRAM model is characterized at
+  -55 C while the cells are at -40 C. Power and IR drop are computed at
+  typical only, with the abstract power models of the SRAMs, and are
+  estimates.
+* The IR drop feeds the TopMetal1 pins ideally, so it is the share of the
+  block alone and leaves out the chip grid (section 4.2).
+* The extraction rules are nominal only. The slow and fast corners scale
+  their capacitance by 1.12 and 0.88.
+* The power activity comes from a simulation without cell delays, so
+  glitch power is left out.
+* ``scan_out[6:0]`` are unknown after reset in four-state simulation
+  (section 7.3).
+* The SDC written with the layout is in flow mode, with ``scan_en`` and
+  ``test_mode`` free (section 9).
+* The netlist was proved equal to the RTL only with ``scan_en`` and
+  ``test_mode`` low and without ``scan_out``, and some compare points rest
+  on 20,000 random cycles rather than proof (615 of 28,898 in each
+  revision, run 08).
+* The crossing check is structural. Gray coding, pulse widths and data
+  stability are left to the bench, and the ``rst_n`` crossings of the test
+  modes are listed with a reason and not verified.
+* The bench does not reach two cases, which no legal stimulus provokes: a
+  dropped sample pair (``DROP_COUNT`` is only seen at zero) and a ``HEAD``
+  write refused while the writer is disabled but busy.
+* Three mutants survive the sign-off mutant check (96.7% of all, 90% of
+  the control set caught): two CSR registers without reset and the
+  arbiter's clock gate held open, which no port shows. ``tb/pending``
+  gives the reasons.
