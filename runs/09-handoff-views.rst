@@ -99,22 +99,25 @@ clock-to-output arcs, which reach 3.9 ns.
 3. Results
 ==========
 
-All 216 arcs of each revision were within the bound. The largest
-differences came at the 0.2 ns lookup point, where the tables are
-interpolated. The summary below is taken from each revision's
-``liberty_check.txt``.
+The views were first collected from the layouts of run 08's first narrowed
+run and of run 07, where all 216 arcs of each revision agreed within
+6.4 ps. After both revisions were rebuilt with repair kept to buffering and
+sizing (run 08), ``make handoff`` ran again on the signed-off layouts, and
+the figures below are from that run. All 216 arcs of each revision were
+within the bound. The largest differences came at the 0.2 ns lookup point,
+where the tables are interpolated.
 
 .. table:: Arcs within the bound and the largest difference, by corner
 
    ========== ======= ========= ========================================= ==========
    Revision   Corner  Within    Largest difference                        ps
    ========== ======= ========= ========================================= ==========
-   base       slow    72 of 72  ``smp_data[0]`` setup, rise, 0.2 ns       -6.4
-   base       typ     72 of 72  ``smp_data[0]`` setup, rise, 0.2 ns       -5.6
-   base       fast    72 of 72  ``smp_data[0]`` setup, rise, 0.2 ns       -4.9
-   narrowed   slow    72 of 72  ``desc_valid`` setup, rise, 0.2 ns        -3.2
-   narrowed   typ     72 of 72  ``desc_valid`` setup, rise, 0.2 ns        -3.0
-   narrowed   fast    72 of 72  ``desc_valid`` setup, rise, 0.2 ns        -2.9
+   base       slow    72 of 72  ``desc_valid`` setup, fall, 0.2 ns        -3.6
+   base       typ     72 of 72  ``desc_valid`` setup, fall, 0.2 ns        -3.2
+   base       fast    72 of 72  ``desc_valid`` setup, rise, 0.2 ns        -3.1
+   narrowed   slow    72 of 72  ``desc_valid`` setup, fall, 0.2 ns        -3.5
+   narrowed   typ     72 of 72  ``desc_valid`` setup, fall, 0.2 ns        -3.1
+   narrowed   fast    72 of 72  ``desc_valid`` setup, rise, 0.2 ns        -3.0
    ========== ======= ========= ========================================= ==========
 
 The following table compares one edge of each arc at the slow corner and
@@ -127,25 +130,25 @@ The following table compares one edge of each arc at the slow corner and
    ------------------------------- ---------------------- ----------------------
    \                               Liberty Own     Diff   Liberty Own     Diff
    =============================== ======= ======= ====== ======= ======= ======
-   ``smp_valid`` setup, rise       1.685   1.685   0.0    1.523   1.524   -0.6
-   ``smp_valid`` hold, fall        0.848   0.848   0.0    1.109   1.109   0.0
-   ``smp_data[0]`` setup, rise     -1.074  -1.067  -6.4   -0.622  -0.621  -0.3
-   ``smp_data[0]`` hold, fall      1.379   1.379   0.4    1.015   1.015   0.0
-   ``det_req_valid`` setup, fall   1.390   1.390   -0.2   1.295   1.295   -0.1
-   ``det_req_valid`` hold, rise    0.415   0.415   0.0    0.292   0.292   0.0
-   ``desc_valid`` setup, fall      1.111   1.114   -2.9   0.676   0.679   -3.2
-   ``desc_valid`` hold, fall       0.700   0.699   0.3    0.687   0.687   0.4
-   ``psel`` setup, rise            1.474   1.475   -0.7   1.343   1.343   -0.2
-   ``psel`` hold, rise             -0.311  -0.311  0.0    -0.096  -0.096  0.0
-   ``pwdata[0]`` setup, fall       0.226   0.226   -0.6   0.113   0.113   -0.2
-   ``pwdata[0]`` hold, rise        -0.004  -0.004  0.0    0.105   0.105   0.0
-   ``det_rsp_valid`` max, rise     2.417   2.417   0.5    3.058   3.058   0.0
-   ``done_valid`` min, rise        3.611   3.612   -1.0   3.931   3.932   -0.9
-   ``prdata[0]`` max, rise         1.306   1.305   0.8    1.391   1.390   0.9
+   ``smp_valid`` setup, rise       1.753   1.753   0.0    1.564   1.564   0.0
+   ``smp_valid`` hold, fall        0.822   0.822   0.0    1.048   1.048   0.0
+   ``smp_data[0]`` setup, rise     -0.525  -0.524  -0.6   -0.820  -0.820  -0.2
+   ``smp_data[0]`` hold, fall      0.929   0.929   0.0    1.224   1.224   0.0
+   ``det_req_valid`` setup, fall   1.953   1.953   0.0    1.223   1.224   -0.9
+   ``det_req_valid`` hold, rise    -0.386  -0.386  0.0    0.566   0.566   0.0
+   ``desc_valid`` setup, fall      0.987   0.990   -3.6   1.082   1.085   -3.5
+   ``desc_valid`` hold, fall       0.487   0.487   0.3    0.459   0.458   0.3
+   ``psel`` setup, rise            1.564   1.564   -0.6   1.420   1.421   -0.2
+   ``psel`` hold, rise             -0.262  -0.262  -0.1   -0.167  -0.166  -0.1
+   ``pwdata[0]`` setup, fall       0.270   0.271   -0.5   0.194   0.194   -0.1
+   ``pwdata[0]`` hold, rise        -0.069  -0.068  -0.1   0.021   0.021   -0.1
+   ``det_rsp_valid`` max, rise     2.450   2.450   0.6    3.040   3.040   0.1
+   ``done_valid`` min, rise        3.711   3.714   -2.6   4.134   4.135   -0.7
+   ``prdata[0]`` max, rise         1.291   1.290   1.0    1.273   1.272   0.9
    =============================== ======= ======= ====== ======= ======= ======
 
-The models carry hold times of up to 1.38 ns against the clock port (base,
-``smp_data[0]``), because the clock reaches the registers 1.5 to 1.8 ns
+The models carry hold times of up to 1.22 ns against the clock port
+(narrowed, ``smp_data[0]``), because the clock reaches the registers 1.5 to 1.8 ns
 after the port at the slow corner while the data path from the port is
 short. The block's own budgets count from the mean clock arrival, so
 these holds are met at the block. A chip must meet them at the model's
@@ -180,5 +183,5 @@ the tables at two slews and one load, and compares no output slew and no
 table beyond 0.2 ns. The models were compared against the func mode only,
 while they were written from the flow mode's SDC. The three SDC files
 were read back on the base only, and only at the slow corner.
-The narrowed layout was not rebuilt by the hand-off, and its stamps were
-not compared with its inputs.
+The three SDC files were read back on the layouts before the rebuild of
+run 08, and not again.
