@@ -363,11 +363,15 @@ edge and keep their order.
 8.4 Narrowed revision
 ---------------------
 
-The narrowed revision has a die of 0.95 times the width and the same
-height, the same macro places, the same west, north and south pins and the
-east pins in the same order on the new edge. It starts from the base's
-scan-stitched netlist, with buffering and sizing as its only changes. With
-the cells of the run above it stands near 52.6% utilization.
+The narrowed revision has a die of at most 0.95 times the width and the
+same height, the same macro places, the same west, north and south pins and
+the east pins in the same order and at the same heights on the new edge. It
+starts from the base's scan-stitched netlist, with buffering and sizing as
+its only changes. With the base's core margins and the core on whole sites
+the die is 2,683.20 um wide, 141.60 um (5.01%) less than the base, and the
+core's east edge lies at 2,663.04 um, just west of the 2,663.40 um of
+section 8.1. The east column's halo is clipped by 0.32 um to that edge.
+The narrowed layout stands at 55.5% utilization (runs, run 08).
 
 9 Size
 ======
