@@ -164,10 +164,10 @@ to the chip.
 The TopMetal1 straps are the supply pins of the block. Each runs over the
 core height, from y = 18.27 um (VSS) or 18.68 um (VDD) to 1,746.58 um or a
 little beyond. A VDD strap lies 18 um east of its VSS strap, with 8 um
-between them. The abstract LEF blocks Metal1 to TopMetal1 over the whole
-die, so chip wiring can cross the block on TopMetal2 only. The chip's
-TopMetal2 straps should run east and west over the block and drop onto the
-TopMetal1 pins along their length.
+between them. The abstract LEF obstructs Metal1 to Metal5 over the whole die
+and holds only the supply pins on TopMetal1, so chip wiring crosses the
+block on TopMetal2. The chip's TopMetal2 straps should run east and west
+over the block and drop onto the TopMetal1 pins along their length.
 
 .. table:: TopMetal1 supply pins
 

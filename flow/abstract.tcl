@@ -5,6 +5,20 @@
 read_db $::env(SIC_ODB)
 write_abstract_lef -bloat_occupied_layers $::env(SIC_LEF)
 
+# The bloated obstruction on TopMetal1 would cover the supply pins there, so
+# the chip could not drop its TopMetal2 grid onto them. Metal1 to Metal5
+# stay obstructed, and TopMetal1 holds only the supply pins.
+set lef [open $::env(SIC_LEF)]
+set text [read $lef]
+close $lef
+set obstruction {\n    LAYER TopMetal1 ;\n     RECT  [^;]* ;}
+if {[regsub -all $obstruction $text {} text] != 1} {
+    error "abstract.tcl: expected one TopMetal1 obstruction in $::env(SIC_LEF)"
+}
+set lef [open $::env(SIC_LEF) w]
+puts -nonewline $lef $text
+close $lef
+
 #------------------------------------------------------------------------------
 # Pin places
 #------------------------------------------------------------------------------
