@@ -27,6 +27,8 @@ Area is the synthesized standard-cell area without the 1.294 mm2 of macros.
    08    base, rebuilt           GDS           +0.341       0            +0.049       1,476 red 0          0.984
    08    narrowed, 2nd run       GDS           +0.232       0            +0.046       855 red.  0          0.984
    09    hand-off views          GDS           -            -            -            -         -          -
+   10    release 1.0, base       GDS           +0.341       0            +0.049       -         0          0.984
+   10    release 1.0, narrowed   GDS           +0.232       0            +0.046       -         0          0.984
    ===== ======================= ============= ============ ============ ============ ========= ========== ===========
 
 Hold in run 03 is the worst at either corner with ideal clocks and no hold
