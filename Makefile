@@ -49,11 +49,14 @@ tables-check:
 cases-check:
 	python3 model/gen_cases.py --check tests/cases
 
-# The floorplan check must reject a rotated bank and stray pins and chains
+# The floorplan check must reject a rotated bank, stray pins and chains, and
+# a spare cell that is loose, driven and loaded
 floorplan-check-fails:
+	mkdir -p build
 	! python3 scripts/check_floorplan.py --def tests/cases/check_floorplan/rotated_bank.def --stage placed \
 	    > build/floorplan_bad.log 2>&1
 	grep -c . build/floorplan_bad.log
+	grep -e 'spare_lane0_inv_0 is PLACED' -e 'input A is not tied' -e 'output Y has loads' build/floorplan_bad.log
 
 # -----------------------------------------------------------------------------
 # Sign-off

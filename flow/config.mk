@@ -53,7 +53,7 @@ export PDN_TCL            = $(SIC_ROOT)/flow/pdn.tcl
 # Placement
 #------------------------------------------------------------------------------
 
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SIC_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SIC_ROOT)/flow/place_hook.tcl
 export PLACE_DENSITY          = 0.60
 # Scan on IHP runs with placement that is not timing-driven.
 export GPL_TIMING_DRIVEN      = 0

@@ -30,7 +30,7 @@ FLOW_RTL = $(foreach file,$(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(FLOW_FILES) 
 
 SYNTH_INPUTS = $(FLOW_FILES) $(FLOW_RTL) $(FLOW_ROOT)/tools/synth.tcl \
     $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
-LAYOUT_SCRIPTS = floorplan pins scan_replace tracks layers pdn scan_stitch
+LAYOUT_SCRIPTS = floorplan pins scan_replace tracks layers pdn scan_stitch spare_cells place_hook
 LAYOUT_INPUTS = $(FLOW_CONFIG) $(foreach name,$(LAYOUT_SCRIPTS),$(FLOW_ROOT)/flow/$(name).tcl) \
     $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
 CTS_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/clock_tree.tcl $(FLOW_ROOT)/flow/cts_repair.tcl \

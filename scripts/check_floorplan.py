@@ -20,6 +20,11 @@ STRIP_SHARE = 0.05
 SITE_X = 0.48
 SCAN_FLOP, CLOCK_GATE = "sg13g2_sdfrbpq_1", "sg13g2_slgcp_1"
 CHAINS, APB_CHAIN = 8, 7
+SPARE_GROUPS = ("lane0", "lane1", "lane2", "lane3", "arbiter", "writer", "desc", "det", "regs")
+SPARE_MIX = {"inv": ("sg13g2_inv_2", 16), "nand2": ("sg13g2_nand2_1", 16), "nor2": ("sg13g2_nor2_1", 16),
+             "buf": ("sg13g2_buf_2", 12), "mux2": ("sg13g2_mux2_1", 12), "dff": ("sg13g2_dfrbpq_1", 12)}
+SPARE_TIE, SPARE_TIE_LOADS = "sg13g2_tielo", 8
+SPARE_SHARE_LOW, SPARE_SHARE_HIGH, SPARE_SPAN = 0.008, 0.015, 200.0
 LAYERS = ("Metal1", "Metal5")
 
 APB = ("pclk", "presetn", "paddr", "psel", "penable", "pwrite", "pwdata", "prdata", "pready", "pslverr")
@@ -57,7 +62,7 @@ def read_lef(paths):
                     continue
                 if words[0] == "MACRO":
                     name, pin = words[1], None
-                    masters[name] = {"size": (0.0, 0.0), "outputs": set(), "block": False}
+                    masters[name] = {"size": (0.0, 0.0), "outputs": set(), "inputs": set(), "block": False}
                 elif name and words[0] == "CLASS" and words[1] == "BLOCK":
                     masters[name]["block"] = True
                 elif name and words[0] == "SIZE":
@@ -66,6 +71,8 @@ def read_lef(paths):
                     pin = words[1]
                 elif name and pin and words[0] == "DIRECTION" and words[1] == "OUTPUT":
                     masters[name]["outputs"].add(pin)
+                elif name and pin and words[0] == "DIRECTION" and words[1] == "INPUT":
+                    masters[name]["inputs"].add(pin)
     return masters
 
 
@@ -343,7 +350,8 @@ def main():
         return ""
 
     flops = {n for n, c in components.items() if c["master"] == SCAN_FLOP}
-    plain = [n for n, c in components.items() if re.match(r"sg13g2_s?df", c["master"]) and c["master"] != SCAN_FLOP]
+    plain = [n for n, c in components.items()
+             if re.match(r"sg13g2_s?df", c["master"]) and c["master"] != SCAN_FLOP and not n.startswith("spare_")]
     if plain:
         fail(f"{len(plain)} flops are not scan flops, such as {plain[0]}")
     chained = set()
@@ -375,12 +383,64 @@ def main():
     if gates - enabled:
         fail(f"{len(gates - enabled)} clock gates have SCE off scan_en")
 
+
+    # Spare cells: the mix of each group, inputs tied low, outputs open, fixed
+    spares = {n: c for n, c in components.items() if n.startswith("spare_")}
+    for group in SPARE_GROUPS:
+        for kind, (master, count) in SPARE_MIX.items():
+            found = [n for n, c in spares.items() if re.fullmatch(rf"spare_{group}_{kind}_\d+", n)]
+            wrong = [n for n in found if spares[n]["master"] != master]
+            if len(found) != count or wrong:
+                fail(f"spare group {group}: {len(found)} cells of kind {kind}, expected {count} of {master}")
+        places = [c["at"] for n, c in spares.items() if n.startswith(f"spare_{group}_") and c["at"]]
+        if places:
+            span = max(max(x for x, _ in places) - min(x for x, _ in places), max(y for _, y in places) - min(y for _, y in places))
+            if span > SPARE_SPAN:
+                fail(f"spare group {group} spreads over {span:.0f} um, allowed {SPARE_SPAN:.0f}")
+    stray = [n for n in spares if not re.fullmatch(rf"spare_({'|'.join(SPARE_GROUPS)})_({'|'.join(SPARE_MIX)}|tie)_\d+", n)]
+    if stray:
+        fail(f"{len(stray)} cells named as spares belong to no group, such as {stray[0]}")
+    for name, cell in spares.items():
+        if cell["status"] not in ("FIXED", "FIRM") or (cell["master"] != SPARE_TIE and cell["at"] is None):
+            fail(f"spare {name} is {cell['status']}, expected fixed")
+        pins = masters.get(cell["master"], {})
+        for pin in pins.get("inputs", ()):
+            net = net_of.get((name, pin))
+            tie = drivers.get(net, [("", "")])
+            if net is None or len(tie) != 1 or components.get(tie[0][0], {}).get("master") != SPARE_TIE \
+                    or not tie[0][0].startswith(name.rsplit("_", 2)[0] + "_tie_"):
+                fail(f"spare {name}: input {pin} is not tied low by its group's tie cell")
+        for pin in pins.get("outputs", ()):
+            net = net_of.get((name, pin))
+            # Routed nets also list wire points, which name no component.
+            sinks = [(comp, sink) for comp, sink in loads.get(net, []) if comp in components or comp == "PIN"]
+            if cell["master"] == SPARE_TIE:
+                if net is None or not 1 <= len(sinks) <= SPARE_TIE_LOADS or any(not comp.startswith("spare_") for comp, _ in sinks):
+                    fail(f"spare tie {name} drives {len(sinks)} pins, allowed 1 to {SPARE_TIE_LOADS} spare inputs")
+            elif sinks:
+                fail(f"spare {name}: output {pin} has loads")
+    logic = [c for c in components.values()
+             if not masters.get(c["master"], {}).get("block") and not c["master"].startswith(("sg13g2_fill", "sg13g2_decap"))]
+    spare_cells = sum(1 for n, c in spares.items() if c["master"] != SPARE_TIE)
+    share = spare_cells / max(len(logic), 1)
+    if not SPARE_SHARE_LOW <= share <= SPARE_SHARE_HIGH:
+        fail(f"{spare_cells} spare cells are {100 * share:.2f}% of {len(logic)} cells, "
+             f"allowed {100 * SPARE_SHARE_LOW:.1f}% to {100 * SPARE_SHARE_HIGH:.1f}%")
+    if reference is not None:
+        for name, cell in spares.items():
+            other = reference["components"].get(name)
+            if not other or (other["master"], other["at"], other["orient"]) != (cell["master"], cell["at"], cell["orient"]):
+                fail(f"spare {name} differs from the base's")
+        missing = [n for n in reference["components"] if n.startswith("spare_") and n not in spares]
+        if missing:
+            fail(f"{len(missing)} spare cells of the base are missing, such as {missing[0]}")
+
     # Routing layers
     if (settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")) != LAYERS:
         fail(f"routing layers {settings.get('MIN_ROUTING_LAYER')} to {settings.get('MAX_ROUTING_LAYER')}, expected Metal1 to Metal5")
 
     print(f"die {die_w:.2f} x {die_h:.2f} um, utilization {utilization:.3f}, {len(macros)} macros, "
-          f"{len(flops)} scan flops, {len(gates)} clock gates")
+          f"{len(flops)} scan flops, {len(gates)} clock gates, {spare_cells} spare cells ({100 * share:.2f}%)")
     for fault in faults:
         print(f"FAIL: {fault}")
     print("check_floorplan: " + ("FAIL" if faults else "PASS"))
