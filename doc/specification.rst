@@ -297,6 +297,20 @@ The arbiter follows these rules on every bank in every cycle.
 Uncertainty is 250 ps for setup and 50 ps for hold on both clocks in every
 mode, with 5% OCV.
 
+Each of the three reset synchronizers has a test bypass, a multiplexer on
+``test_mode`` between the raw reset and the synchronized one. Synthesis
+builds one of them (the core reset's copy on ``pclk``) of an AND-OR-invert
+gate and an inverter and warns that it may pulse if its select and one
+input change together (MAP-008). That never happens in use, so the bypass
+is closed by this rule and not by a kit cell. ``test_mode`` is static in
+every mode (low in func, high in shift and capture), and it may change only
+while ``rst_n`` and ``presetn`` are both held low. The reset clears both
+stages of every synchronizer, so both inputs of each bypass are then low,
+and an AND-OR structure with both inputs low holds its output low whatever
+its select does. The chip must assert both resets at least one ``pclk``
+period before ``test_mode`` changes and keep them asserted for at least one
+``pclk`` period after it.
+
 APB accesses to core registers cross to ``clk`` by a four-phase handshake.
 The APB side holds address, write data and direction in registers and raises
 a request level, which a two-stage synchronizer brings to ``clk``. The core
@@ -372,6 +386,45 @@ the die is 2,683.20 um wide, 141.60 um (5.01%) less than the base, and the
 core's east edge lies at 2,663.04 um, just west of the 2,663.40 um of
 section 8.1. The east column's halo is clipped by 0.32 um to that edge.
 The narrowed layout stands at 55.5% utilization (runs, run 08).
+
+8.5 Spare cells
+---------------
+
+Spare cells let a later stepping take a small control fix in the metal
+layers alone. Nine groups stand beside the units that such a fix would
+touch, each at the centre of its unit's registers after the first global
+placement: one for each lane, the arbiter with the crossbar, the writer, the
+descriptor store, the detector port, and the register and status logic
+(``u_regs``, ``u_csr`` and ``u_done``). The groups of the detector port and
+of every other unit lie west of 2,560 um, clear of the narrowed revision's
+strip. Each group holds the same mix, laid out in eight rows nearest its
+centre with three free sites between cells.
+
+.. table:: Spare cells of one group
+
+   ============ ================= ===== ===================================
+   Kind         Cell              Count Inputs tied low
+   ============ ================= ===== ===================================
+   inv          sg13g2_inv_2      16    A
+   nand2        sg13g2_nand2_1    16    A, B
+   nor2         sg13g2_nor2_1     16    A, B
+   buf          sg13g2_buf_2      12    A
+   mux2         sg13g2_mux2_1     12    A0, A1, S
+   dff          sg13g2_dfrbpq_1   12    D, CLK, RESET_B
+   tie          sg13g2_tielo      21    none, eight loads at most
+   ============ ================= ===== ===================================
+
+The nine groups hold 756 spare cells and 189 tie cells, about 1% of the
+placed cells. A cell is named ``spare_GROUP_KIND_N`` (``spare_lane2_mux2_5``)
+and its tie net ``spare_GROUP_tie_net_N``. Every input is tied low through
+a tie cell of its own group, outputs are left open, and no spare is in a
+scan chain. The cells are fixed and marked don't-touch before the narrowed
+revision starts, so both revisions hold them by the same names at the same
+places. The spare flip-flops' clock and reset pins are tied low like their
+data pins, so they load no clock tree, draw no clock power and hold a known
+0. A fix that uses one connects its clock pin to the nearest leaf net of
+the right clock, its reset pin to that domain's synchronized reset and its
+data pin to the new logic, and then retimes the block.
 
 9 Size
 ======
