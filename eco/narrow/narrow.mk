@@ -100,8 +100,11 @@ NARROW_FLOORPLAN_CHECK = python3 $(NARROW_ROOT)/scripts/check_floorplan.py --sta
 narrow-own-checks: narrow-floorplan-check narrow-floorplan-check-fails
 	$(NARROW_CHECKS) check-scan check-scan-fails check-xprop check-clocks check-idle-power
 
-narrow-floorplan-check: $(FLOW_BUILD)/place.def $(NARROW_BUILD)/place.odb
-	$(NARROW_STAGES) $(NARROW_BUILD)/place.def
+# Written here, since the stages' make takes the placed database as old.
+$(NARROW_BUILD)/place.def: $(NARROW_BUILD)/place.odb
+	SIC_ODB=$< SIC_DEF=$@ $(call layout_script,$(FLOW_ROOT)/flow/write_def.tcl) > $(NARROW_BUILD)/place_def.log
+
+narrow-floorplan-check: $(FLOW_BUILD)/place.def $(NARROW_BUILD)/place.def
 	$(NARROW_FLOORPLAN_CHECK) --def $(NARROW_BUILD)/place.def | tail -4
 
 # A west pin moved by one track must fail.
