@@ -39,7 +39,7 @@ GROUTE_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/layers.tcl $(wildcard $(FLOW_RO
 ROUTE_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/route_antennas.tcl
 FINAL_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/final_timing.tcl \
     $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
-VIEWS_INPUTS = $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/abstract.tcl
+VIEWS_INPUTS = $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/abstract.tcl $(FLOW_ROOT)/scripts/liberty_derate.py
 
 .PHONY: synth floorplan place place-report cts groute route final views layout route-report final-report picture flow-ci equiv early-def flow-clean flow-force
 
@@ -238,13 +238,17 @@ $(FINAL_DIR)/batangas_sic.def $(FINAL_DIR)/batangas_sic.gds: $(FINAL_DIR)/batang
 views: $(VIEWS_DIR)/batangas_sic.lef
 
 # Each model is written in a session of its own corner, from the final SDC
-# less its set_driving_cell lines, which name the slow library.
+# less its set_driving_cell lines, which name the slow library. The writer
+# derates the check arcs only, so the block's derates are then carried onto
+# the delay arcs too.
 # $(1) corner, $(2) SPEF
 define view_command
 	SIC_ODB=$(FINAL_DIR)/batangas_sic.odb SIC_SPEF=$(2) SIC_CORNER=$(1) \
-	SIC_SDC=$(VIEWS_DIR)/batangas_sic.sdc SIC_LIB=$(VIEWS_DIR)/batangas_sic_$(1).lib \
+	SIC_SDC=$(VIEWS_DIR)/batangas_sic.sdc SIC_LIB=$(VIEWS_DIR)/model_$(1).lib \
 	    $(call layout_script,$(FLOW_ROOT)/flow/views.tcl) > $(VIEWS_DIR)/views_$(1).log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/views_$(1).log; exit 1; }
+	python3 $(FLOW_ROOT)/scripts/liberty_derate.py --sdc $(VIEWS_DIR)/batangas_sic.sdc \
+	    $(VIEWS_DIR)/model_$(1).lib $(VIEWS_DIR)/batangas_sic_$(1).lib >> $(VIEWS_DIR)/views_$(1).log
 endef
 
 $(VIEWS_DIR)/batangas_sic.lef: $(FLOW_BUILD)/views.hash

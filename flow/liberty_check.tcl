@@ -45,7 +45,7 @@ proc worst_path {label args} {
 }
 
 set times [open $::env(SIC_TIMES) w]
-puts $times [join {kind port clock edge check slew load own derated endpoint} "\t"]
+puts $times [join {kind port clock edge check slew load own endpoint} "\t"]
 
 #------------------------------------------------------------------------------
 # Inputs: setup and hold against the capture clock at the clock port
@@ -74,55 +74,30 @@ foreach slew $slews {
                     $check $port $clock $edge $slew [sta::time_sta_ui [$end slack]] $arrival $latency $margin $value \
                     [get_full_name [$end pin]]]
                 puts $times [join [list input $port $clock $edge $check $slew 0 [format %.5f $value] \
-                    [format %.5f $value] [get_full_name [$end pin]]] "\t"]
+                    [get_full_name [$end pin]]] "\t"]
             }
         }
     }
 }
 
 #------------------------------------------------------------------------------
-# Outputs: clock to output, with and without the derates
+# Outputs: clock to output
 #------------------------------------------------------------------------------
 
-# The model's delay arcs hold delays without the derates, which the chip's
-# own derates then scale, while its check arcs hold derated margins. The
-# outputs are therefore timed both ways, and the time without derates is
-# the one compared.
-proc output_times {} {
-    upvar #0 outputs outputs
-    set found {}
+# Timed with the derates, as the model's delay arcs carry them: the late
+# arrival for the max arc and the early one for the min arc.
+foreach slew $slews {
+    set_input_transition $slew [all_inputs]
     foreach {port clock} $outputs {
         foreach edge {rise fall} {
             foreach side {max min} {
                 set end [worst_path "$side $edge from $clock to $port" -from [get_clocks $clock] \
                     -${edge}_to [get_ports $port] -path_delay $side]
-                dict set found $port,$edge,$side [list [sta::time_sta_ui [$end data_arrival_time]] \
-                    [get_full_name [$end startpoint]]]
-            }
-        }
-    }
-    return $found
-}
-
-set derated {}
-foreach slew $slews {
-    set_input_transition $slew [all_inputs]
-    dict set derated $slew [output_times]
-}
-
-unset_timing_derate
-foreach slew $slews {
-    set_input_transition $slew [all_inputs]
-    set plain [output_times]
-    foreach {port clock} $outputs {
-        foreach edge {rise fall} {
-            foreach side {max min} {
-                lassign [dict get $plain $port,$edge,$side] value start
-                set with_derate [lindex [dict get $derated $slew $port,$edge,$side] 0]
-                puts [format "%-5s %-14s %-5s %-4s slew %.3f  load %.4f  arrival %8.4f  derated %8.4f  %s" \
-                    $side $port $clock $edge $slew $load $value $with_derate $start]
-                puts $times [join [list output $port $clock $edge $side $slew $load [format %.5f $value] \
-                    [format %.5f $with_derate] $start] "\t"]
+                set value [sta::time_sta_ui [$end data_arrival_time]]
+                set start [get_full_name [$end startpoint]]
+                puts [format "%-5s %-14s %-5s %-4s slew %.3f  load %.4f  arrival %8.4f  %s" \
+                    $side $port $clock $edge $slew $load $value $start]
+                puts $times [join [list output $port $clock $edge $side $slew $load [format %.5f $value] $start] "\t"]
             }
         }
     }

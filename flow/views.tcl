@@ -23,4 +23,7 @@ read_spef $::env(SIC_SPEF)
 read_sdc $::env(SIC_SDC)
 set_propagated_clock [all_clocks]
 
+# The model keeps the derates in its setup, hold, pulse width and period
+# arcs. Its delay arcs come out nominal, and the block's derates are put
+# onto them after this session.
 write_timing_model -library_name batangas_sic_$corner -cell_name batangas_sic $::env(SIC_LIB)

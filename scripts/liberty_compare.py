@@ -170,6 +170,12 @@ class Model:
             elif group.kind == 'bus':
                 for pin in group.children('pin'):
                     self.pins[pin.name()] = pin
+        # Port to port arcs are not timed by the check, so a model with one
+        # can't pass it.
+        combinational = [pin for pin in self.pins.values() for timing in pin.children('timing')
+                         if timing.attributes.get('timing_type', 'combinational').startswith('combinational')]
+        if combinational:
+            raise ValueError(f'{path}: {len(combinational)} combinational arcs, which the check does not time')
 
     def arcs(self, port, clock, timing_type):
         if port not in self.pins:
@@ -258,14 +264,14 @@ def compare(arguments):
     header = [
         f'Liberty model against the routed block ({arguments.revision})',
         '',
-        'Setup and hold are the model\'s constraint at the clock and data port slew,',
-        'against the derated block timing with the data leaving the port at the clock',
-        'edge. Clock to output is the model\'s delay at the clock port slew and the',
-        'external load plus the model\'s pin capacitance, against the block\'s arrival',
-        'at the port with that load and without the derates. Times in ns, load in fF,',
-        'difference and bound in ps. The bound is the larger of '
-        f'{arguments.bound_ps:g} ps and {arguments.bound_percent:g}%',
-        'of the block\'s figure.',
+        'Every arc is compared with the block timed with its derates. Setup and hold',
+        'are the model\'s constraint at the clock and data port slew, against the block',
+        'timing with the data leaving the port at the clock edge. Clock to output is',
+        'the model\'s delay at the clock port slew and the external load plus the',
+        'model\'s pin capacitance, against the block\'s late (max) or early (min)',
+        'arrival at the port with that load. The model has no combinational arc.',
+        'Times in ns, load in fF, difference and bound in ps. The bound is the larger',
+        f'of {arguments.bound_ps:g} ps and {arguments.bound_percent:g}% of the block\'s figure.',
         '',
         f'{"arc":<36} {"corner":<5} {"slew":>6} {"load":>7} {"liberty":>9} {"own":>9} '
         f'{"diff":>8} {"bound":>6}  status',
