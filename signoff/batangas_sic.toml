@@ -11,6 +11,24 @@ synth = "build/flow/synth/batangas_sic.v"
 def   = "build/flow/final/batangas_sic.def"
 gds   = "build/flow/final/batangas_sic.gds"
 
+# Hand-off views, committed and rebuilt by make handoff
+
+[[rebuilt]]
+committed = "handoff/base/*.lef"
+built     = "build/handoff/base/*.lef"
+
+[[rebuilt]]
+committed = "handoff/base/*.lib"
+built     = "build/handoff/base/*.lib"
+
+[[rebuilt]]
+committed = "handoff/base/*.pins.tcl"
+built     = "build/handoff/base/*.pins.tcl"
+
+[[rebuilt]]
+committed = "handoff/base/*.sdc"
+built     = "build/handoff/base/*.sdc"
+
 # Modes
 
 [[mode]]

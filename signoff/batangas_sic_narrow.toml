@@ -26,6 +26,24 @@ reason = "the detector port's pins stand on the east edge and move with it, at t
 figure = "die_area_um2"
 max    = 4737181
 
+# Hand-off views, committed and rebuilt by make handoff
+
+[[rebuilt]]
+committed = "handoff/narrow/*.lef"
+built     = "build/handoff/narrow/*.lef"
+
+[[rebuilt]]
+committed = "handoff/narrow/*.lib"
+built     = "build/handoff/narrow/*.lib"
+
+[[rebuilt]]
+committed = "handoff/narrow/*.pins.tcl"
+built     = "build/handoff/narrow/*.pins.tcl"
+
+[[rebuilt]]
+committed = "handoff/narrow/*.sdc"
+built     = "build/handoff/narrow/*.sdc"
+
 # Modes
 
 [[mode]]
