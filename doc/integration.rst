@@ -469,44 +469,117 @@ The table compares the main figures of the two revisions.
 9 Hand-off Views
 ================
 
-Each build folder holds the routed views of its revision. The timing models
-are written at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-(1.32 V, -40 C) corners.
+9.1 Committed views
+-------------------
 
-.. table:: Views in each build folder
+The small views of each revision are kept in the repository, in
+``handoff/base`` and ``handoff/narrow``. ``make handoff`` builds them into
+``build/handoff/base`` and ``build/handoff/narrow``, and ``make
+handoff-views`` copies them into ``handoff/``. Each file begins with a line
+that says so and that it must not be edited. Both sign-off configurations
+name them as rebuilt views, so every sign-off run proves the committed files
+equal to the ones just built. The table lists the files of each revision.
+
+.. table:: Committed views of each revision
+
+   ===================================================== ===========================================
+   File                                                  Content
+   ===================================================== ===========================================
+   batangas_sic.lef                                      abstract
+   batangas_sic.pins.tcl                                 pin places read back from the routed layout
+   batangas_sic_{slow,typ,fast}.lib                      timing models by corner
+   batangas_sic_{func,shift,capture}_{slow,typ,fast}.sdc constraints by mode and corner
+   ===================================================== ===========================================
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C).
+
+9.2 Built views
+---------------
+
+The large views are not committed. ``make handoff`` copies them from the
+build folder of each revision into ``build/handoff``, beside the small
+views, and lists every file with its SHA-256, commit and flow stage in
+``MANIFEST.txt``. The table lists them.
+
+.. table:: Large views in build/handoff/base and build/handoff/narrow
 
    ======================================= ================================================
    File                                    Content
    ======================================= ================================================
-   final/batangas_sic.gds                  layout, SRAMs included
-   final/batangas_sic.def                  routed layout
-   final/batangas_sic.v                    routed netlist
-   final/batangas_sic_{slow,typ,fast}.spef extracted parasitics by corner
-   final/batangas_sic.sdc                  constraints written with the layout
-   views/batangas_sic.lef                  abstract
-   views/batangas_sic_{slow,typ,fast}.lib  timing models by corner
-   views/batangas_sic.pins.tcl             pin places read back from the routed layout
+   batangas_sic.gds                        layout, SRAMs included
+   batangas_sic.def                        routed layout
+   batangas_sic.odb                        routed database
+   batangas_sic.v                          routed netlist
+   batangas_sic_{slow,typ,fast}.spef       extracted parasitics by corner
    ======================================= ================================================
 
-``make handoff`` collects these views of each revision into
-``build/handoff/base`` and ``build/handoff/narrow``, with the SDC of each
-mode, the pin file that the floorplan wrote, and a manifest of each file's
-SHA-256, commit and stage. It also compares the timing models with the
-block's own timing at each corner on 216 port arcs of each revision. In
-run 09 every arc agreed within 6.4 ps, against a bound of 20 ps or 1%. The
-models hold the block's 5% derates in their setup and hold arcs but not in
-their clock-to-output arcs, so the chip should derate the models' cell
-delays as the block does and leave their check arcs as they stand.
+9.3 Constraints
+---------------
 
-The SDC written with the layout is in flow mode, which is func mode with
-``scan_en`` and ``test_mode`` left free and 2 ns budgets on the test ports.
-The block is signed off against the modes of ``constraints/func.sdc``,
-``shift.sdc`` and ``capture.sdc`` instead. Once the clock tree is built,
-every budget names a register clock pin inside the block as the reference of
-the mean arrival, so these SDC files apply with the netlist and SPEF and not
-with a timing model. The timing models were written from the flow-mode SDC
-without its driving cells. Path exceptions with ``-through`` or ``-to``
-points are not carried into them, so a model can be tighter than the block.
+The hand-off SDC of a mode and corner stands alone. It holds the clocks,
+case analysis, environment, derates, budgets and exceptions of
+``constraints/MODE.sdc`` as plain SDC commands, and sources nothing. In the
+sign-off, each budget counts from the clock arrival at a register near the
+mean of the tree (section 6). The hand-off SDC gives that arrival as a
+figure of the corner instead, so each file holds only for its own corner
+and for the routed netlist and SPEF of its revision. A comment in each file
+names the reference register of each clock and its early and late arrival.
+An input budget adds the late arrival to its ``-max`` delay and the early
+arrival to its ``-min`` delay. An output budget subtracts the early arrival
+from its ``-max`` delay and the late arrival from its ``-min`` delay. At
+outputs the timer also credits the clock path that the reference register
+shares with the launching register, so each output has its own figures,
+which include that credit for its worst path. The file also sets the clocks
+as propagated.
+
+``make handoff`` times every mode at each of the three corners on the
+routed block with its SPEF, once with the mode's SDC and once with the
+hand-off SDC, and compares the setup and hold WNS and TNS and the worst
+setup and hold slack from each input and to each output. The bound is
+1 ps. The results are in ``sdc_check.txt`` in each hand-off folder, and
+``make handoff-sdc-check-fails`` shows that a sample input budget 10 ps
+long fails the comparison. The table gives the largest difference found.
+
+.. table:: Hand-off SDC against the mode SDC
+
+   ========= ======== ============= ==================== ====================
+   Revision  Modes    Corners       Port paths compared  Largest difference
+   ========= ======== ============= ==================== ====================
+   base      3        slow typ fast 590 to 618 a case    0.05 ps
+   narrowed  3        slow typ fast 590 to 618 a case    0.05 ps
+   ========= ======== ============= ==================== ====================
+
+9.4 Timing models and derates
+-----------------------------
+
+The timing models are written from the flow-mode SDC without its driving
+cells, one corner a session. The flow mode is func mode with ``scan_en``
+and ``test_mode`` left free and 2 ns budgets on the test ports. Path
+exceptions with ``-through`` or ``-to`` points are not carried into the
+models, so a model can be tighter than the block.
+
+Every arc of the models carries the block's derates of 0.95 early and 1.05
+late on cells and nets. The setup, hold, minimum pulse width and minimum
+period arcs are derated as written. The clock-to-output arcs and the clock
+tree path arcs are written nominal and are then scaled, the late arcs by
+1.05 and the early arcs (those with an ``sdf_cond``) by 0.95, which is
+exact because one derate holds for cells and nets on clock and data. Output
+transitions are not derated. The models have no combinational arc.
+
+The chip must apply no derate of its own to the block's arcs. In OpenSTA
+this is ``set_timing_derate -early 1.0`` and ``set_timing_derate -late
+1.0`` with ``-cell_delay`` and ``-cell_check`` on the block's instance. The
+chip's own derates apply to its nets up to the block's pins as usual.
+
+``make handoff`` compares the models with the block timed with its derates
+at each corner, on 216 port arcs of each revision: setup and hold from six
+inputs, and the early and late clock-to-output of three outputs, at two
+clock slews. Every arc agreed within 3.6 ps in the base and 3.5 ps in the
+narrowed revision, against a bound of 20 ps or 1%. The results are in
+``liberty_check.txt`` in each hand-off folder. ``make handoff-check-fails``
+shows that a setup arc 5% long fails, and so do the models as written, with
+nominal clock-to-output arcs.
 
 10 What Was Not Checked
 =======================
@@ -531,8 +604,10 @@ The following were not checked, or were checked only in part.
   glitch power is left out.
 * ``scan_out[6:0]`` are unknown after reset in four-state simulation
   (section 7.3).
-* The SDC written with the layout is in flow mode, with ``scan_en`` and
-  ``test_mode`` free (section 9).
+* The SDC written with the layout, from which the timing models are made,
+  is in flow mode, with ``scan_en`` and ``test_mode`` free (section 9.4).
+* The model check times 216 arcs of each revision and not every port.
+  The scaled clock tree path arcs are not compared with the block.
 * The netlist was proved equal to the RTL only with ``scan_en`` and
   ``test_mode`` low and without ``scan_out``, and some compare points rest
   on 20,000 random cycles rather than proof (615 of 28,898 in each
