@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# handoff_sdc.py    Self-contained copy of one mode's constraints
+# handoff_sdc.py    One mode's constraints with local sources inlined
 # =============================================================================
 
 import argparse
