@@ -49,6 +49,23 @@ check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_outp
 set channel [open $report]
 set text [string trim [read $channel]]
 close $channel
+
+# The spare flip-flops' clock pins are tied low on purpose, so they are
+# left out. Any other unclocked pin keeps the section and fails.
+set kept {}
+set spare_clocks 0
+foreach line [split $text "\n"] {
+    if {[regexp {^\s+spare_\w+_dff_\d+/CLK$} $line]} {
+        incr spare_clocks
+    } else {
+        lappend kept $line
+    }
+}
+set text [join $kept "\n"]
+if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} $text -> count] && $count == $spare_clocks} {
+    set text ""
+}
+puts "Unclocked pins of spare flip-flops, tied low: $spare_clocks"
 if {$text ne ""} {
     lappend failures "constraints leave gaps (see $report):\n$text"
 }
