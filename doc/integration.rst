@@ -89,6 +89,36 @@ window bank is 784.48 x 191.34 um and the descriptor store
 The east bank column ends at x = 2,623.36 um, 59.84 um inside the narrowed
 die edge.
 
+2.3 Spare cells
+---------------
+
+Both revisions hold the same 756 spare cells and 189 tie cells, by name and
+place, for a metal-only fix in a later stepping. They stand in nine groups
+of 84 cells (16 ``sg13g2_inv_2``, 16 ``sg13g2_nand2_1``, 16
+``sg13g2_nor2_1``, 12 ``sg13g2_buf_2``, 12 ``sg13g2_mux2_1`` and 12
+``sg13g2_dfrbpq_1``) with 21 ``sg13g2_tielo`` each. Every input, the
+flip-flops' clock and reset pins included, is tied low by a tie cell of
+the group, outputs are open, the cells are fixed and don't-touch, and no
+spare is in a scan chain (Batangas-SIC Specification, section 8.5). The
+table gives the lower left corner of each group, which spans about
+80 x 30 um.
+
+.. table:: Spare cell groups
+
+   ========= ==================================== =========== ===========
+   Group     Unit                                 x (um)      y (um)
+   ========= ==================================== =========== ===========
+   lane0     ``g_lane[0]``                        1,474.56    389.34
+   lane1     ``g_lane[1]``                        931.68      389.34
+   lane2     ``g_lane[2]``                        1,729.44    1,039.50
+   lane3     ``g_lane[3]``                        1,558.08    1,277.64
+   arbiter   ``u_arbiter``, arbiter and crossbar  1,303.20    827.82
+   writer    ``u_writer``                         1,006.56    601.02
+   desc      ``u_desc``                           1,074.72    1,557.36
+   det       ``u_det``                            2,280.00    196.56
+   regs      ``u_regs``, ``u_csr``, ``u_done``    455.04      1,546.02
+   ========= ==================================== =========== ===========
+
 3 Pins
 ======
 
@@ -373,6 +403,15 @@ assertion is bounded to one core period inside the block and has no hold
 check, and the release is timed inside on each clock. With ``test_mode``
 high the synchronizers are bypassed, so the tester drives both resets as
 inputs within the 8 ns budget of the test modes.
+
+The bypass of one synchronizer (the core reset's copy on ``pclk``) is built
+of an AND-OR-invert gate, for which synthesis warns that it may pulse when
+its select and one input change together (MAP-008). The block relies on
+this rule, which the chip must keep: ``test_mode`` changes only while
+``rst_n`` and ``presetn`` are both low, from at least one ``pclk`` period
+before the change to at least one ``pclk`` period after it. Both inputs of
+every bypass are then low and its output stays asserted (Batangas-SIC
+Specification, section 7).
 
 7.2 Modes
 ---------
