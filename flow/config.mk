@@ -96,3 +96,10 @@ export PRE_DETAIL_ROUTE_TCL = $(SIC_ROOT)/flow/route_antennas.tcl
 
 # Plain fill cells only, because the kit's decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Metal fill on Metal1 to TopMetal1 for the kit's density rules. The rules
+# file is the platform's less TopMetal2, which belongs to the chip, and is
+# written into the work folder by the final stage. The platform sets its own
+# FILL_CONFIG after this file, hence the override.
+export USE_FILL = 1
+override export FILL_CONFIG = $(WORK_HOME)/fill_rules.json

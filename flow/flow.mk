@@ -37,7 +37,8 @@ CTS_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/clock_tree.tcl $(FLOW_ROOT)/flow/c
     $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
 GROUTE_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/layers.tcl $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
 ROUTE_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/route_antennas.tcl
-FINAL_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/final_timing.tcl \
+FINAL_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/fill_rules.py $(FLOW_ROOT)/flow/parasitics.tcl \
+    $(FLOW_ROOT)/flow/final_timing.tcl \
     $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
 VIEWS_INPUTS = $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/abstract.tcl
 
@@ -209,6 +210,7 @@ final: $(FINAL_DIR)/batangas_sic.odb
 $(FINAL_DIR)/batangas_sic.odb: $(FLOW_BUILD)/final.hash
 	rm -rf $(FINAL_DIR) $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route* $(ORFS_RESULTS)/6_*
 	mkdir -p $(FINAL_DIR)
+	python3 $(FLOW_ROOT)/flow/fill_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(ORFS_WORK)/fill_rules.json
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DIR)/batangas_sic.def
