@@ -42,7 +42,8 @@ FINAL_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/fill_rules.py $(FLOW_ROOT)/flow/
     $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
 VIEWS_INPUTS = $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/abstract.tcl
 
-.PHONY: synth floorplan place place-report cts groute route final views layout route-report final-report picture flow-ci equiv early-def flow-clean flow-force
+.PHONY: synth floorplan place place-report cts groute route final fill-timing views layout route-report final-report \
+    picture flow-ci equiv early-def flow-clean flow-force
 
 #------------------------------------------------------------------------------
 # Content stamps
@@ -233,6 +234,30 @@ $(FINAL_DIR)/batangas_sic.odb: $(FLOW_BUILD)/final.hash
 
 $(FINAL_DIR)/batangas_sic.def $(FINAL_DIR)/batangas_sic.gds: $(FINAL_DIR)/batangas_sic.odb
 
+# The extraction leaves the metal fill out. This run ties the fill to VSS,
+# extracts again and times func mode at both corners, as a bound on what the
+# fill costs.
+FILL_TIMING_DIR = $(FLOW_BUILD)/fill_timing
+
+fill-timing: $(FINAL_DIR)/batangas_sic.odb
+	rm -rf $(FILL_TIMING_DIR)
+	mkdir -p $(FILL_TIMING_DIR)
+	SIC_ODB=$< SIC_DEF=$(FILL_TIMING_DIR)/batangas_sic.def \
+	    $(call layout_script,$(FLOW_ROOT)/flow/fill_ground.tcl) > $(FILL_TIMING_DIR)/fill_ground.log 2>&1 \
+	    || { tail -20 $(FILL_TIMING_DIR)/fill_ground.log; exit 1; }
+	SIC_DEF=$(FILL_TIMING_DIR)/batangas_sic.def SIC_SPEF=$(FILL_TIMING_DIR)/batangas_sic_typ.spef \
+	    $(OPENROAD) -threads $(TOOL_THREADS) -no_splash -exit $(FLOW_ROOT)/flow/parasitics.tcl \
+	    > $(FILL_TIMING_DIR)/parasitics.log 2>&1 || { tail -20 $(FILL_TIMING_DIR)/parasitics.log; exit 1; }
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/' $(FILL_TIMING_DIR)/batangas_sic_typ.spef > $(FILL_TIMING_DIR)/batangas_sic_slow.spef
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 0.88 PF/' $(FILL_TIMING_DIR)/batangas_sic_typ.spef > $(FILL_TIMING_DIR)/batangas_sic_fast.spef
+	for corner in $(FINAL_CORNERS); do \
+	    SIC_ODB=$< SIC_SPEF=$(FILL_TIMING_DIR)/batangas_sic_$$corner.spef SIC_CORNER=$$corner \
+	    SIC_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+	        $(call layout_script,$(FLOW_ROOT)/flow/final_timing.tcl) > $(FILL_TIMING_DIR)/timing_func_$$corner.log 2>&1 \
+	        || { tail -20 $(FILL_TIMING_DIR)/timing_func_$$corner.log; exit 1; }; \
+	done
+	grep -h ' final ' $(FILL_TIMING_DIR)/timing_func_*.log
+
 #------------------------------------------------------------------------------
 # Hand-off views: abstract, timing models, pin places
 #------------------------------------------------------------------------------
@@ -311,4 +336,4 @@ equiv: $(FLOW_BUILD)/place.odb
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/orfs $(FLOW_BUILD)/*.hash $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def \
-	    $(FLOW_BUILD)/*.png $(FINAL_DIR) $(VIEWS_DIR)
+	    $(FLOW_BUILD)/*.png $(FINAL_DIR) $(FILL_TIMING_DIR) $(VIEWS_DIR)

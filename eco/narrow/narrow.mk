@@ -25,7 +25,7 @@ NARROW_STAGES = $(MAKE) --no-print-directory -f $(NARROW_ROOT)/flow/flow.mk FLOW
     -o $(NARROW_BUILD)/place.hash -o $(NARROW_BUILD)/place.odb
 
 .PHONY: narrow-place narrow-cts narrow-groute narrow-route narrow-final narrow-layout \
-    narrow-route-report narrow-final-report
+    narrow-route-report narrow-final-report narrow-fill-timing
 
 #------------------------------------------------------------------------------
 # Outline and placement
@@ -80,6 +80,9 @@ narrow-final: $(NARROW_BUILD)/place.odb
 
 narrow-final-report: $(NARROW_BUILD)/place.odb
 	$(NARROW_STAGES) final-report
+
+narrow-fill-timing: $(NARROW_BUILD)/place.odb
+	$(NARROW_STAGES) fill-timing
 
 narrow-layout: $(NARROW_BUILD)/place.odb
 	$(NARROW_STAGES) layout
