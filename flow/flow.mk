@@ -14,7 +14,8 @@ FLOW_PINS     = $(FLOW_BUILD)/batangas_sic.pins.tcl
 FINAL_DIR     = $(FLOW_BUILD)/final
 VIEWS_DIR     = $(FLOW_BUILD)/views
 
-OPENROAD ?= openroad
+OPENROAD   ?= openroad
+PYTHON_EXE ?= python3
 
 ORFS_WORK    = $(FLOW_BUILD)/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/batangas_sic/base
@@ -37,8 +38,8 @@ CTS_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/clock_tree.tcl $(FLOW_ROOT)/flow/c
     $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
 GROUTE_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/layers.tcl $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
 ROUTE_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/route_antennas.tcl
-FINAL_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/fill_rules.py $(FLOW_ROOT)/flow/parasitics.tcl \
-    $(FLOW_ROOT)/flow/final_timing.tcl \
+FINAL_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/fill_rules.py $(FLOW_ROOT)/flow/device_fill.py \
+    $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/final_timing.tcl \
     $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
 VIEWS_INPUTS = $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/abstract.tcl
 
@@ -204,10 +205,12 @@ FINAL_MODES   = func shift capture
 final: $(FINAL_DIR)/batangas_sic.odb
 
 # The stock final step connects the supplies of the fill cells, and writes
-# the database and the DEF before it extracts. The kit's extraction rules are
-# nominal, so the slow and fast SPEF scale the capacitance by 1.12 and 0.88,
-# the spread of its maximum and minimum rule sets. The database is copied
-# last, so that it marks a complete stage.
+# the database and the DEF before it extracts. The cells leave the global
+# Activ density below the kit's 35%, so the GDS alone gets Activ fill in its
+# top cell where no cell stands (core margins and macro halos). The kit's
+# extraction rules are nominal, so the slow and fast SPEF scale the
+# capacitance by 1.12 and 0.88, the spread of its maximum and minimum rule
+# sets. The database is copied last, so that it marks a complete stage.
 $(FINAL_DIR)/batangas_sic.odb: $(FLOW_BUILD)/final.hash
 	rm -rf $(FINAL_DIR) $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route* $(ORFS_RESULTS)/6_*
 	mkdir -p $(FINAL_DIR)
@@ -217,7 +220,9 @@ $(FINAL_DIR)/batangas_sic.odb: $(FLOW_BUILD)/final.hash
 	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DIR)/batangas_sic.def
 	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/batangas_sic.v
 	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL_DIR)/batangas_sic.sdc
-	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_DIR)/batangas_sic.gds
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/device_fill.py $(ORFS_RESULTS)/6_final.gds $(FINAL_DIR)/batangas_sic.gds \
+	    > $(FINAL_DIR)/device_fill.log 2>&1 || { tail -20 $(FINAL_DIR)/device_fill.log; exit 1; }
+	cat $(FINAL_DIR)/device_fill.log
 	SIC_DEF=$(FINAL_DIR)/batangas_sic.def SIC_SPEF=$(FINAL_DIR)/batangas_sic_typ.spef \
 	    $(OPENROAD) -threads $(TOOL_THREADS) -no_splash -exit $(FLOW_ROOT)/flow/parasitics.tcl \
 	    > $(FINAL_DIR)/parasitics.log 2>&1 || { tail -20 $(FINAL_DIR)/parasitics.log; exit 1; }
