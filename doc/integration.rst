@@ -89,6 +89,40 @@ window bank is 784.48 x 191.34 um and the descriptor store
 The east bank column ends at x = 2,623.36 um, 59.84 um inside the narrowed
 die edge.
 
+2.3 Fill
+--------
+
+The block carries its own metal fill on Metal1 to TopMetal1, and Activ fill
+where no cell stands. TopMetal2 holds no fill and no other shape of the
+block. The metal fill is placed on the routed database by the flow's
+density fill, so it is in the final database, the DEF (``FILLS``) and the
+GDS alike, on datatype 22 of each layer. The Activ fill is added to the GDS
+alone, in its top cell, in the core margins and the macro halos, and keeps
+1.50 um from the die edge. The metal fill stays inside the core, so it
+keeps at least 18.90 um from the die edge and the signal pins, and 4.90 um
+from the TopMetal1 supply pins.
+
+.. table:: Fill shapes of the base
+
+   ========== ================== ================ ================ =================
+   Layer      Shapes (um)        Space (um)       Clear of (um)    Fill area (um2)
+   ========== ================== ================ ================ =================
+   Activ      5 x 5              0.50             1.50 (cells)     500,000
+   Metal1     5 x 5 to 1 x 5     0.50             0.80             681,161
+   Metal2     5 x 5 to 1 x 5     0.50             0.80             1,057,991
+   Metal3     5 x 5 to 1 x 5     0.50             0.80             850,054
+   Metal4     5 x 5 to 1 x 5     0.50             0.80             1,424,925
+   Metal5     5 x 5 to 1 x 5     0.50             0.80             1,968,695
+   TopMetal1  10 x 5             3.00             4.90             1,163,750
+   ========== ================== ================ ================ =================
+
+The extraction of the flow and the SPEF of the hand-off leave the fill out.
+With every fill shape tied to ``VSS``, which couples more than floating
+fill, the setup slack of func mode at slow falls from +0.341 ns to
++0.132 ns and the hold slack at fast rises from +0.049 ns to +0.075 ns
+(run 11). The chip's TopMetal2 over the block couples to the TopMetal1 fill
+as well, which no run of the block covers.
+
 3 Pins
 ======
 
@@ -164,10 +198,12 @@ to the chip.
 The TopMetal1 straps are the supply pins of the block. Each runs over the
 core height, from y = 18.27 um (VSS) or 18.68 um (VDD) to 1,746.58 um or a
 little beyond. A VDD strap lies 18 um east of its VSS strap, with 8 um
-between them. The abstract LEF obstructs Metal1 to Metal5 over the whole die
-and holds only the supply pins on TopMetal1, so chip wiring crosses the
-block on TopMetal2. The chip's TopMetal2 straps should run east and west
-over the block and drop onto the TopMetal1 pins along their length.
+between them. The abstract LEF obstructs Metal1 to Metal5 over the whole die.
+On TopMetal1 it holds the supply pins and obstructs every gap between them,
+2 um clear of each pin, because the block's TopMetal1 fill lies there
+(section 2.3). Chip wiring therefore crosses the block on TopMetal2. The
+chip's TopMetal2 straps should run east and west over the block and drop
+onto the TopMetal1 pins along their length.
 
 .. table:: TopMetal1 supply pins
 
@@ -515,7 +551,13 @@ The following were not checked, or were checked only in part.
 
 * The extra rules of the IHP deck were not run, because the sign-off
   configuration sets ``extra_rules = false``, and the sign-off command
-  leaves them out above 10,000 cells in any case. Density was not checked.
+  leaves them out above 10,000 cells in any case.
+* The kit's density rules are not part of the block's sign-off. They were
+  run on the filled base by hand (run 11), and the narrowed revision was not
+  measured. TopMetal2 is empty in the block, so its global density rule
+  (TM2.c, 25%) can only be met at chip level.
+* The SPEF leaves the fill out. Its effect on timing was bounded with the
+  fill tied to ground (run 11) and is not in the sign-off figures.
 * The SRAMs are black boxes in DRC and LVS, and their views are those of
   the kit. The checker of the router skips some LEF58_ENCLOSURE rules.
 * The kit has SRAM Liberty models at slow, typical and fast, so timing does
