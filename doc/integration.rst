@@ -109,7 +109,7 @@ from the TopMetal1 supply pins.
    ========== ================== ================ ================ =================
    Activ      5 x 5              0.50             1.50 (cells)     500,000
    Metal1     5 x 5 to 1 x 5     0.50             0.80             681,161
-   Metal2     5 x 5 to 1 x 5     0.50             0.80             1,057,991
+   Metal2     5 x 5 to 1 x 5     0.50             0.50             1,195,934
    Metal3     5 x 5 to 1 x 5     0.50             0.80             850,054
    Metal4     5 x 5 to 1 x 5     0.50             0.80             1,424,925
    Metal5     5 x 5 to 1 x 5     0.50             0.80             1,968,695
@@ -119,7 +119,7 @@ from the TopMetal1 supply pins.
 The extraction of the flow and the SPEF of the hand-off leave the fill out.
 With every fill shape tied to ``VSS``, which couples more than floating
 fill, the setup slack of func mode at slow falls from +0.341 ns to
-+0.132 ns and the hold slack at fast rises from +0.049 ns to +0.075 ns
++0.120 ns and the hold slack at fast rises from +0.049 ns to +0.074 ns
 (run 11). The chip's TopMetal2 over the block couples to the TopMetal1 fill
 as well, which no run of the block covers.
 
