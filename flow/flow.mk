@@ -14,7 +14,8 @@ FLOW_PINS     = $(FLOW_BUILD)/batangas_sic.pins.tcl
 FINAL_DIR     = $(FLOW_BUILD)/final
 VIEWS_DIR     = $(FLOW_BUILD)/views
 
-OPENROAD ?= openroad
+OPENROAD   ?= openroad
+PYTHON_EXE ?= python3
 
 ORFS_WORK    = $(FLOW_BUILD)/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/batangas_sic/base
@@ -37,11 +38,13 @@ CTS_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/clock_tree.tcl $(FLOW_ROOT)/flow/c
     $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
 GROUTE_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/layers.tcl $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
 ROUTE_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/route_antennas.tcl
-FINAL_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/final_timing.tcl \
+FINAL_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/fill_rules.py $(FLOW_ROOT)/flow/device_fill.py \
+    $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/final_timing.tcl \
     $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
 VIEWS_INPUTS = $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/abstract.tcl $(FLOW_ROOT)/scripts/liberty_derate.py
 
-.PHONY: synth floorplan place place-report cts groute route final views layout route-report final-report picture flow-ci equiv early-def flow-clean flow-force
+.PHONY: synth floorplan place place-report cts groute route final fill-timing views layout route-report final-report \
+    picture flow-ci equiv early-def flow-clean flow-force
 
 #------------------------------------------------------------------------------
 # Content stamps
@@ -202,19 +205,24 @@ FINAL_MODES   = func shift capture
 final: $(FINAL_DIR)/batangas_sic.odb
 
 # The stock final step connects the supplies of the fill cells, and writes
-# the database and the DEF before it extracts. The kit's extraction rules are
-# nominal, so the slow and fast SPEF scale the capacitance by 1.12 and 0.88,
-# the spread of its maximum and minimum rule sets. The database is copied
-# last, so that it marks a complete stage.
+# the database and the DEF before it extracts. The cells leave the global
+# Activ density below the kit's 35%, so the GDS alone gets Activ fill in its
+# top cell where no cell stands (core margins and macro halos). The kit's
+# extraction rules are nominal, so the slow and fast SPEF scale the
+# capacitance by 1.12 and 0.88, the spread of its maximum and minimum rule
+# sets. The database is copied last, so that it marks a complete stage.
 $(FINAL_DIR)/batangas_sic.odb: $(FLOW_BUILD)/final.hash
 	rm -rf $(FINAL_DIR) $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route* $(ORFS_RESULTS)/6_*
 	mkdir -p $(FINAL_DIR)
+	python3 $(FLOW_ROOT)/flow/fill_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(ORFS_WORK)/fill_rules.json
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DIR)/batangas_sic.def
 	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/batangas_sic.v
 	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL_DIR)/batangas_sic.sdc
-	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_DIR)/batangas_sic.gds
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/device_fill.py $(ORFS_RESULTS)/6_final.gds $(FINAL_DIR)/batangas_sic.gds \
+	    > $(FINAL_DIR)/device_fill.log 2>&1 || { tail -20 $(FINAL_DIR)/device_fill.log; exit 1; }
+	cat $(FINAL_DIR)/device_fill.log
 	SIC_DEF=$(FINAL_DIR)/batangas_sic.def SIC_SPEF=$(FINAL_DIR)/batangas_sic_typ.spef \
 	    $(OPENROAD) -threads $(TOOL_THREADS) -no_splash -exit $(FLOW_ROOT)/flow/parasitics.tcl \
 	    > $(FINAL_DIR)/parasitics.log 2>&1 || { tail -20 $(FINAL_DIR)/parasitics.log; exit 1; }
@@ -230,6 +238,30 @@ $(FINAL_DIR)/batangas_sic.odb: $(FLOW_BUILD)/final.hash
 	cp $(ORFS_RESULTS)/6_final.odb $@
 
 $(FINAL_DIR)/batangas_sic.def $(FINAL_DIR)/batangas_sic.gds: $(FINAL_DIR)/batangas_sic.odb
+
+# The extraction leaves the metal fill out. This run ties the fill to VSS,
+# extracts again and times func mode at both corners, as a bound on what the
+# fill costs.
+FILL_TIMING_DIR = $(FLOW_BUILD)/fill_timing
+
+fill-timing: $(FINAL_DIR)/batangas_sic.odb
+	rm -rf $(FILL_TIMING_DIR)
+	mkdir -p $(FILL_TIMING_DIR)
+	SIC_ODB=$< SIC_DEF=$(FILL_TIMING_DIR)/batangas_sic.def \
+	    $(call layout_script,$(FLOW_ROOT)/flow/fill_ground.tcl) > $(FILL_TIMING_DIR)/fill_ground.log 2>&1 \
+	    || { tail -20 $(FILL_TIMING_DIR)/fill_ground.log; exit 1; }
+	SIC_DEF=$(FILL_TIMING_DIR)/batangas_sic.def SIC_SPEF=$(FILL_TIMING_DIR)/batangas_sic_typ.spef \
+	    $(OPENROAD) -threads $(TOOL_THREADS) -no_splash -exit $(FLOW_ROOT)/flow/parasitics.tcl \
+	    > $(FILL_TIMING_DIR)/parasitics.log 2>&1 || { tail -20 $(FILL_TIMING_DIR)/parasitics.log; exit 1; }
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/' $(FILL_TIMING_DIR)/batangas_sic_typ.spef > $(FILL_TIMING_DIR)/batangas_sic_slow.spef
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 0.88 PF/' $(FILL_TIMING_DIR)/batangas_sic_typ.spef > $(FILL_TIMING_DIR)/batangas_sic_fast.spef
+	for corner in $(FINAL_CORNERS); do \
+	    SIC_ODB=$< SIC_SPEF=$(FILL_TIMING_DIR)/batangas_sic_$$corner.spef SIC_CORNER=$$corner \
+	    SIC_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+	        $(call layout_script,$(FLOW_ROOT)/flow/final_timing.tcl) > $(FILL_TIMING_DIR)/timing_func_$$corner.log 2>&1 \
+	        || { tail -20 $(FILL_TIMING_DIR)/timing_func_$$corner.log; exit 1; }; \
+	done
+	grep -h ' final ' $(FILL_TIMING_DIR)/timing_func_*.log
 
 #------------------------------------------------------------------------------
 # Hand-off views: abstract, timing models, pin places
@@ -313,4 +345,4 @@ equiv: $(FLOW_BUILD)/place.odb
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/orfs $(FLOW_BUILD)/*.hash $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def \
-	    $(FLOW_BUILD)/*.png $(FINAL_DIR) $(VIEWS_DIR)
+	    $(FLOW_BUILD)/*.png $(FINAL_DIR) $(FILL_TIMING_DIR) $(VIEWS_DIR)
