@@ -81,7 +81,8 @@ signoff: layout narrow-layout handoff pictures
 	grep -h -e '^[A-Z ]*PASS' -e 'FAIL' -e '^OWN CHECKS' $(SIGNOFF_OUT)/own_checks.log; \
 	exit $$status
 
-own-checks: check-scan check-scan-fails check-xprop check-xprop-fails check-clocks check-idle-power
+own-checks: check-scan check-scan-fails check-xprop check-xprop-fails check-clocks check-idle-power \
+    check-topmetal2 check-topmetal2-fails
 
 signoff-early: $(FLOW_BUILD)/global_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/global_place.def --out $(SIGNOFF_OUT)/early

@@ -8,6 +8,7 @@ include $(CHECKS_ROOT)/tools/tools.mk
 endif
 
 FLOW_BUILD  ?= $(CHECKS_ROOT)/build/flow
+PYTHON_EXE  ?= python3
 CHECK_BUILD ?= $(CHECKS_ROOT)/build/checks
 
 # The newest saved stage: the routed database with its extracted SPEF, else
@@ -28,7 +29,8 @@ CHECK_MODELS = $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
     $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 
-.PHONY: check-scan check-scan-fails check-xprop check-xprop-fails check-clocks check-idle-power check-stage
+.PHONY: check-scan check-scan-fails check-xprop check-xprop-fails check-clocks check-idle-power check-stage \
+    check-topmetal2 check-topmetal2-fails
 
 #------------------------------------------------------------------------------
 # Netlist of the stage
@@ -141,3 +143,19 @@ check-idle-power: $(CHECK_NETLIST)
 	SIC_IDLE_SAIF=$(POWER_BUILD)/idle_pins.saif SIC_WORKLOAD_SAIF=$(POWER_BUILD)/workload_pins.saif \
 	    $(call layout_script,$(CHECKS_ROOT)/scripts/idle_power.tcl) > $(POWER_BUILD)/power.log 2>&1; \
 	    status=$$?; sed -n '/^  run /,$$p' $(POWER_BUILD)/power.log; exit $$status
+
+#------------------------------------------------------------------------------
+# TopMetal2 left to the chip
+#------------------------------------------------------------------------------
+
+FINAL_GDS = $(FLOW_BUILD)/final/batangas_sic.gds
+
+check-topmetal2: $(FINAL_GDS)
+	$(PYTHON_EXE) $(CHECKS_ROOT)/scripts/check_topmetal2.py $(FINAL_GDS)
+
+# A copy with one TopMetal2 square must fail.
+check-topmetal2-fails: $(FINAL_GDS)
+	mkdir -p $(CHECK_BUILD)/topmetal2
+	$(PYTHON_EXE) $(CHECKS_ROOT)/scripts/check_topmetal2.py $(FINAL_GDS) --make-bad $(CHECK_BUILD)/topmetal2/bad.gds
+	! $(PYTHON_EXE) $(CHECKS_ROOT)/scripts/check_topmetal2.py $(CHECK_BUILD)/topmetal2/bad.gds
+	@echo "PASS: the TopMetal2 check rejects a block shape on TopMetal2"

@@ -4,7 +4,7 @@
 
 include  = "signoff/batangas_sic.limits.toml"
 design   = "design.json"
-patience = 2
+patience = 4
 
 [files]
 synth = "build/flow/synth/batangas_sic.v"
@@ -44,12 +44,13 @@ name = "capture"
 sdc  = ["constraints/capture.sdc"]
 
 # Decks
-# The extra rules of the IHP deck run on one core and take over an hour on
-# this die, as they do at a release, which also leaves them out above 10,000
-# cells.
+# Every run but a release holds the deck's extra rules, which take over an
+# hour on one core for this die; a release leaves them out above 10,000
+# cells. The density rules read the filled GDS.
 
 [decks]
-extra_rules = false
+extra_rules = true
+density     = true
 
 # Memories
 

@@ -101,7 +101,8 @@ NARROW_FLOORPLAN_CHECK = python3 $(NARROW_ROOT)/scripts/check_floorplan.py --sta
 
 # The reset check's failing case reads only the RTL, so the base runs it.
 narrow-own-checks: narrow-floorplan-check narrow-floorplan-check-fails
-	$(NARROW_CHECKS) check-scan check-scan-fails check-xprop check-clocks check-idle-power
+	$(NARROW_CHECKS) check-scan check-scan-fails check-xprop check-clocks check-idle-power \
+	    check-topmetal2 check-topmetal2-fails
 
 # Written here, since the stages' make takes the placed database as old.
 $(NARROW_BUILD)/place.def: $(NARROW_BUILD)/place.odb
