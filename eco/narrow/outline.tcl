@@ -41,6 +41,17 @@ set core_x1 [expr {$margin_x + $sites * $site_x}]
 set die_w   [expr {$core_x1 + $margin_x}]
 set shift   [expr {$base_w - $die_w}]
 
+# The fixed spare cells would keep whole rows from being cut under the
+# macros (58 row pieces across them, and Metal1 rails shorted to the SRAMs),
+# so they are set loose while the rows are made and fixed again after.
+set spares {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK" && [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+        lappend spares $inst
+    }
+}
+
 set site [[lindex [$block getRows] 0] getSite]
 initialize_floorplan -die_area [list 0 0 $die_w $die_h] \
     -core_area [list $margin_x $core_y0 $core_x1 $core_y1] -site [$site getName]
@@ -48,6 +59,11 @@ source $::env(SIC_FLOW)/tracks.tcl
 
 # Rows under the macros and their halos go, as in the base's floorplan.
 cut_rows -halo_width_x 40.0 -halo_width_y 40.0
+
+foreach inst $spares {
+    $inst setPlacementStatus FIRM
+}
+puts "Fixed cells kept in place: [llength $spares]"
 
 #------------------------------------------------------------------------------
 # Macros and keep-outs
