@@ -148,10 +148,12 @@ from the TopMetal1 supply pins.
 
 The extraction of the flow and the SPEF of the hand-off leave the fill out.
 With every fill shape tied to ``VSS``, which couples more than floating
-fill, the setup slack of func mode at slow falls from +0.341 ns to
-+0.120 ns and the hold slack at fast rises from +0.049 ns to +0.074 ns
-(run 11). The chip's TopMetal2 over the block couples to the TopMetal1 fill
-as well, which no run of the block covers.
+fill, the flow's setup slack of func mode at slow falls from +0.475 to
++0.323 ns in the base and from +0.377 to +0.170 ns in the narrowed
+revision, and its hold slack at fast goes from +0.064 to +0.056 ns and
+from +0.065 to +0.073 ns (run 12). A chip that extracts the block with its
+fill should expect about that. The chip's TopMetal2 over the block couples
+to the TopMetal1 fill as well, which no run of the block covers.
 
 3 Pins
 ======

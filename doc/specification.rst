@@ -426,6 +426,25 @@ data pins, so they load no clock tree, draw no clock power and hold a known
 the right clock, its reset pin to that domain's synchronized reset and its
 data pin to the new logic, and then retimes the block.
 
+8.6 Fill
+--------
+
+The handed-off GDS of both revisions is filled. Metal fill on Metal1 to
+TopMetal1 is placed on the routed database, so it stands in the database,
+the DEF and the GDS alike. Activ fill is added to the GDS alone, where no
+cell stands (core margins and macro halos), because the cells leave the
+global Activ density below the kit's 35%. TopMetal2 belongs to the chip and
+holds no shape of the block, fill included, so the kit's global TopMetal2
+density rule can only be met by the chip's own fill over the block.
+
+The extracted parasitics and the sign-off timing leave the fill out. A run
+that ties every fill shape to ``VSS`` and extracts again bounds what the
+fill costs, since grounded fill couples more than floating fill. In func
+mode it takes 0.152 ns of setup slack at slow from the base and 0.207 ns
+from the narrowed revision, which keep +0.323 and +0.170 ns, and moves hold
+at fast by -0.008 and +0.008 ns, to +0.056 and +0.073 ns (runs, run 12,
+the flow's own timing).
+
 9 Size
 ======
 

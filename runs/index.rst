@@ -30,6 +30,8 @@ Area is the synthesized standard-cell area without the 1.294 mm2 of macros.
    10    release 1.0, base       GDS           +0.341       0            +0.049       -         0          0.984
    10    release 1.0, narrowed   GDS           +0.232       0            +0.046       -         0          0.984
    11    fill, base              GDS           +0.341       0            +0.049       -         0 fill     0.984
+   12    spare cells, base       GDS           +0.475       0            +0.064       1,182 red 0 route    0.984
+   12    spare cells, narrowed   GDS           +0.377       0            +0.065       1,163 red 0 route    0.984
    ===== ======================= ============= ============ ============ ============ ========= ========== ===========
 
 Hold in run 03 is the worst at either corner with ideal clocks and no hold
@@ -38,5 +40,5 @@ track capacity; 7,845 gcell edges are over the reduced capacity. From run 08
 on, overflow counts the gcell edges over the reduced capacity at global
 route, and both revisions routed to zero violations from it. Runs 08 and
 10 give the sign-off command's setup slack at slow and hold slack at fast.
-Run 11 gives the flow's own figures, whose extraction leaves the fill out.
+Runs 11 and 12 give the flow's own figures, whose extraction leaves the fill out.
 With the fill tied to ground they are +0.120 ns and +0.074 ns.
