@@ -703,5 +703,5 @@ The following were not checked, or were checked only in part.
   write refused while the writer is disabled but busy.
 * Three mutants survive the sign-off mutant check (96.7% of all, 90% of
   the control set caught): two CSR registers without reset and the
-  arbiter's clock gate held open, which no port shows. ``tb/pending``
+  arbiter's clock gate held open, which no port shows. ``signoff/pending``
   gives the reasons.
