@@ -11,10 +11,12 @@ foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
 }
 read_def $::env(SIC_DEF)
 
-# The supply nets are hidden, since the rails would cover the cells.
+# The supply nets and the metal fill are hidden, since the rails and the
+# fill would cover the cells and the signal wires.
 set view [list \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
+    -display_option [list "Shape Types/Fills" false] \
     -display_option {Misc/Instances/Names false}]
 
 save_image -width 1200 {*}$view -display_option [list "Misc/Scale bar" true] $::env(SIC_PICTURE)
