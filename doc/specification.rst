@@ -135,17 +135,17 @@ named "registered" comes straight from a flip-flop.
 
 .. table:: Writer and arbiter
 
-   ================ ====== ===== =====================================================
-   Signal           From   Width Meaning
-   ================ ====== ===== =====================================================
-   head             writer 31    ``H``, registered
-   fill             writer 13    ``F``, registered
-   wr_valid         writer 1     the FIFO has a word for word address ``head``, registered
-   wr_data          writer 64    that word, registered
-   wr_grant         arbiter 1    the word is written in this cycle; head counts up at the edge
-   head_load        csr    1     HEAD register write, one cycle
-   head_load_value  csr    31    the new head
-   ================ ====== ===== =====================================================
+   ================ ======= ===== =============================================================
+   Signal           From    Width Meaning
+   ================ ======= ===== =============================================================
+   head             writer  31    ``H``, registered
+   fill             writer  13    ``F``, registered
+   wr_valid         writer  1     the FIFO has a word for word address ``head``, registered
+   wr_data          writer  64    that word, registered
+   wr_grant         arbiter 1     the word is written in this cycle; head counts up at the edge
+   head_load        csr     1     HEAD register write, one cycle
+   head_load_value  csr     31    the new head
+   ================ ======= ===== =============================================================
 
 The SRAM latches the writer's word at the end of the cycle in which
 ``wr_grant`` is high. ``head`` and ``fill`` count up on that same edge. The
@@ -160,17 +160,17 @@ granted in the cycle after a head load.
 
 .. table:: Lane and arbiter, one set per lane
 
-   ================ ====== ===== =====================================================
-   Signal           From   Width Meaning
-   ================ ====== ===== =====================================================
-   req_valid        lane   1     request for word ``req_addr``, registered
-   req_addr         lane   31    absolute word address, registered
-   req_ready        arbiter 1    the request is taken at this edge if valid, registered
-   rd_valid         arbiter 1    outcome of the oldest request, registered
-   rd_skip          arbiter 1    the word was not live; no write-back follows
-   rd_data          arbiter 64   the word read (S3 register)
-   wr_data          lane   64    write-back word, registered, one cycle after rd_valid
-   ================ ====== ===== =====================================================
+   ================ ======= ===== ======================================================
+   Signal           From    Width Meaning
+   ================ ======= ===== ======================================================
+   req_valid        lane    1     request for word ``req_addr``, registered
+   req_addr         lane    31    absolute word address, registered
+   req_ready        arbiter 1     the request is taken at this edge if valid, registered
+   rd_valid         arbiter 1     outcome of the oldest request, registered
+   rd_skip          arbiter 1     the word was not live; no write-back follows
+   rd_data          arbiter 64    the word read (S3 register)
+   wr_data          lane    64    write-back word, registered, one cycle after rd_valid
+   ================ ======= ===== ======================================================
 
 Outcomes come back in request order, exactly three cycles after the cycle in
 which the request was granted (S1) or found not live. In the cycle after
@@ -183,17 +183,17 @@ in that cycle (S5).
 
 .. table:: Detector port and arbiter
 
-   ================ ====== ===== =====================================================
-   Signal           From   Width Meaning
-   ================ ====== ===== =====================================================
-   det_valid        port   1     read request, registered
-   det_addr         port   13    low 13 bits of the word address, registered
-   det_ready        arbiter 1    the request is taken at this edge if valid, registered
-   det_rd_valid     arbiter 1    outcome of the oldest request, registered
-   det_rd_miss      arbiter 1    the word was not live; data is zero
-   det_rd_data      arbiter 64   the word read
-   det_share        csr    4     CTRL.DET_SHARE
-   ================ ====== ===== =====================================================
+   ================ ======= ===== ======================================================
+   Signal           From    Width Meaning
+   ================ ======= ===== ======================================================
+   det_valid        port    1     read request, registered
+   det_addr         port    13    low 13 bits of the word address, registered
+   det_ready        arbiter 1     the request is taken at this edge if valid, registered
+   det_rd_valid     arbiter 1     outcome of the oldest request, registered
+   det_rd_miss      arbiter 1     the word was not live; data is zero
+   det_rd_data      arbiter 64    the word read
+   det_share        csr     4     CTRL.DET_SHARE
+   ================ ======= ===== ======================================================
 
 The port raises ``det_valid`` only when its response FIFO has room for the
 outcome.

@@ -2,9 +2,9 @@
 .. 03-placed-timing.rst : placed setup timing closed in the RTL
 .. ===========================================================================
 
-===========================================
+============================================
 Run 03: Placed Setup Timing Fixed in the RTL
-===========================================
+============================================
 
 Each run below is a synthesis and placement of the full design at the slow
 corner in func mode, with ideal clocks, scan flip-flops, clock gates, 5%
@@ -14,21 +14,21 @@ placement alone.
 
 .. table:: Placement runs
 
-   ===== ================== ============== ===================================================== ====================================================
+   ===== ================== ============== ===================================================== =====================================================
    Run   WNS / TNS (ns)     Cells          Worst path                                            Change before the run
-   ===== ================== ============== ===================================================== ====================================================
-   base  -2.092 / -110.5    65,977         ``u_writer.head`` to ``u_arbiter.lane_target_q``     none
-   1     -0.792 / -24.3     66,130         detector request to ``det_target_q``                 head and fill copies in the arbiter, S0 targets off
-                                                                                                  the grant, interpolator split in two
+   ===== ================== ============== ===================================================== =====================================================
+   base  -2.092 / -110.5    65,977         ``u_writer.head`` to ``u_arbiter.lane_target_q``      none
+   1     -0.792 / -24.3     66,130         detector request to ``det_target_q``                  head and fill copies in the arbiter, S0 targets off
+                                                                                                 the grant, interpolator split in two
    2     -0.174 / -0.73     67,353         head copy to the arbiter's busy flag                  writer-blocked flag a cycle early, detector liveness
-                                                                                                  as a range compare
-   3     -1.238 / -24.6     67,692         lane ``samples_left`` to the code taps               head bank kept as a register (new grid moved cells)
+                                                                                                 as a range compare
+   3     -1.238 / -24.6     67,692         lane ``samples_left`` to the code taps                head bank kept as a register (new grid moved cells)
    4     -0.837 / -5.2      67,696         ``u_csr.skip_count_q`` carry chain                    samples-remain flag, S0 address follows an empty slot
-   5     -1.379 / -34.6     67,919         ``det_rsp_ready`` to the response FIFO               counters split into low byte plus carry
-   6     -0.647 / -2.1      67,947         ``u_desc.hold_addr`` to the gate enable              response data through a mux
-   7     -1.113 / -22.4     67,680         response mux to the ``det_rsp_data`` pins            store's gate enable shortened
+   5     -1.379 / -34.6     67,919         ``det_rsp_ready`` to the response FIFO                counters split into low byte plus carry
+   6     -0.647 / -2.1      67,947         ``u_desc.hold_addr`` to the gate enable               response data through a mux
+   7     -1.113 / -22.4     67,680         response mux to the ``det_rsp_data`` pins             store's gate enable shortened
    8     -0.336 / -1.60     67,719         lane rotation to gain multiplier                      response mux reverted, ready flags kept
-   ===== ================== ============== ===================================================== ====================================================
+   ===== ================== ============== ===================================================== =====================================================
 
 Cause and fix
 =============

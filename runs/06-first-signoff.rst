@@ -84,14 +84,14 @@ Own checks
 
 .. table:: Own checks on the same layout
 
-   ================ ========================================================== ======
-   Check            Figure                                                      Result
-   ================ ========================================================== ======
+   ================ ============================================================= ======
+   Check            Figure                                                        Result
+   ================ ============================================================= ======
    scan shift       8 chains, 8,738 flops (7 x 1,236 to 1,237 on clk, 81 on pclk) pass
-   reset, 4 states  control outputs known for 64 cycles, RTL and netlist         pass
+   reset, 4 states  control outputs known for 64 cycles, RTL and netlist          pass
    clock tree       slow 1.935 ns, skew 0.524 ns; fast 0.855 ns, skew 0.243 ns    pass
    idle power       2.037 mW over 86.508 mW of standard cells, 2.4%               pass
-   ================ ========================================================== ======
+   ================ ============================================================= ======
 
 Each own check was seen to fail on its bad input: a netlist with two chain
 links swapped, a wrapper that keeps ``pslverr`` unknown, the clock tree of

@@ -2,9 +2,9 @@
 .. 07-signoff-pass.rst : whole sign-off of the base revision
 .. ===========================================================================
 
-==========================================
+===========================================
 Run 07: Whole Sign-off of the Base Revision
-==========================================
+===========================================
 
 Two faults of run 06 and one of a second whole run were fixed in the flow,
 the layout was rebuilt by ``make layout`` from the committed scripts
