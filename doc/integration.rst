@@ -17,15 +17,18 @@ are given in the Batangas-SIC Interface and the design in the Batangas-SIC
 Specification.
 
 The block is delivered in two revisions, both built from the RTL frozen at
-commit 9dbbdf4 and held to the same sign-off limits. The base revision is
-the layout of run 08, which gave SIGNOFF PASS. The narrowed revision gives
+commit 9dbbdf4 and held to the same sign-off limits. This is release 1.1,
+whose layouts hold spare cells and fill (section 2). The base revision is
+the layout of run 13. The narrowed revision gives
 up a strip of 5% of the width on the east edge to the detector slice of the
 next stepping. It keeps the netlist logic, macro places and west, north and
 south pins of the base, and is to differ from it only in buffering and
-sizing, which the frozen check of its sign-off tests (section 8). Its
-sign-off gave SIGNOFF PASS (run 08).
+sizing, which the frozen check of its sign-off tests (section 8). In run
+13 both revisions passed every check of the sign-off command, the IHP
+deck's extra rules included, except the kit's density rule on TopMetal2
+(TM2.c), which the block leaves to the chip (section 10).
 
-Base figures below come from run 08 (build folder ``build/flow``) unless
+Base figures below come from run 13 (build folder ``build/flow``) unless
 another source is named. Narrowed figures come from the narrowed build
 (``build/narrow``), its own checks (``build/checks_narrow``) and its whole
 sign-off (``build/signoff/batangas_sic_narrow``). Coordinates are in
@@ -105,7 +108,7 @@ table gives the lower left corner of each group, which spans about
 
 .. table:: Spare cell groups
 
-   ========= ==================================== =========== ====
+   ========= ==================================== =========== ===========
    Group     Unit                                 x (um)      y (um)
    ========= ==================================== =========== ===========
    lane0     ``g_lane[0]``                        1,474.56    389.34
@@ -118,7 +121,7 @@ table gives the lower left corner of each group, which spans about
    det       ``u_det``                            2,280.00    196.56
    regs      ``u_regs``, ``u_csr``, ``u_done``    455.04      1,546.02
    ========= ==================================== =========== ===========
-=======
+
 2.4 Fill
 --------
 
@@ -268,11 +271,11 @@ between the chip's feed points comes on top.
 .. table:: Static IR drop, block share
 
    ============================ ============================ ============================
-   Figure                       Base (run 08)                Narrowed
+   Figure                       Base (run 13)                Narrowed
    ============================ ============================ ============================
-   VDD                          0.737 mV (0.061%)            0.672 mV (0.056%)
-   VSS                          0.653 mV (0.054%)            0.684 mV (0.057%)
-   Left to the chip grid        2.94% (35.3 mV at 1.20 V)    2.94% (35.3 mV at 1.20 V)
+   VDD                          0.623 mV (0.052%)            0.766 mV (0.064%)
+   VSS                          0.695 mV (0.058%)            0.925 mV (0.077%)
+   Left to the chip grid        2.94% (35.3 mV at 1.20 V)    2.92% (35.1 mV at 1.20 V)
    ============================ ============================ ============================
 
 The grid was sized by hand for 0.24 A with each strap fed only at its north
@@ -289,18 +292,18 @@ stopped and no descriptors.
 .. table:: Power at typical
 
    ========================================== ====================== ======================
-   Figure                                     Base (run 08)          Narrowed
+   Figure                                     Base (run 13)          Narrowed
    ========================================== ====================== ======================
-   Full load, whole block (sign-off)          111.8 mW               108.6 mW
+   Full load, whole block (sign-off)          108.8 mW               108.8 mW
    Full load, SRAMs (sign-off)                14.5 mW                14.5 mW
-   Full load, clock network (sign-off)        21.8 mW                18.4 mW
-   Full load, standard cells (idle script)    84.5 mW                81.2 mW
-   Idle, standard cells (idle script)         1.94 mW                1.84 mW
-   Idle over full load, standard cells        2.3%                   2.3%
+   Full load, clock network (sign-off)        18.8 mW                18.6 mW
+   Full load, standard cells (idle script)    81.4 mW                81.5 mW
+   Idle, standard cells (idle script)         1.82 mW                1.92 mW
+   Idle over full load, standard cells        2.2%                   2.3%
    ========================================== ====================== ======================
 
 The idle power script works from simulations of its own, so its full-load
-figures lie below those of the sign-off command (98.9 mW for the whole
+figures lie below those of the sign-off command (95.9 mW for the whole
 block in the base, with 14.5 mW in the SRAMs). Its ratio of idle to full load is the figure held to the
 limit of 15%. The script writes its results to ``build/checks/power`` for
 the base and ``build/checks_narrow/power`` for the narrowed revision.
@@ -351,18 +354,18 @@ registers, which is also the reference of the port budgets (section 6).
    Figure                                    Limit  Base slow Base fast Narrowed     Narrowed
                                                                         slow         fast
    ========================================= ====== ========= ========= ============ ============
-   clk insertion delay, clock tree script    2.7    1.872     0.840     2.017        0.915
-   clk skew, clock tree script               0.6    0.485     0.232     0.386        0.219
-   clk mean arrival, sign-off                none   1.629     0.724     1.815        0.804
-   pclk mean arrival, sign-off               none   0.601     0.258     0.581        0.252
-   clk port register skew, sign-off (func)   0.5    0.091     0.058     0.093        0.065
+   clk insertion delay, clock tree script    2.7    1.927     0.870     2.055        0.907
+   clk skew, clock tree script               0.6    0.365     0.190     0.415        0.202
+   clk mean arrival, sign-off                none   1.759     0.781     1.840        0.817
+   pclk mean arrival, sign-off               none   0.580     0.250     0.685        0.288
+   clk port register skew, sign-off (func)   0.5    0.112     0.066     0.113        0.073
    ========================================= ====== ========= ========= ============ ============
 
 The base figures of the clock tree script are in ``build/checks/clocks`` and
 those of the narrowed revision in ``build/checks_narrow/clocks``. The
-sign-off command also reports a skew of 0.323 ns and a clock pin slew of
-133 ps at typical (limit 150 ps) for the base (run 08), and 0.204 ns and
-108 ps for the narrowed revision.
+sign-off command also reports a skew of 0.192 ns and a clock pin slew of
+118.5 ps at typical (limit 150 ps) for the base (run 13), and 0.231 ns and
+121.7 ps for the narrowed revision.
 
 5.3 Idle
 --------
@@ -370,7 +373,7 @@ sign-off command also reports a skew of 0.323 ns and a clock pin slew of
 With samples stopped and no descriptors, each unit gate closes on its
 enable, and only the clock root, the gates, the APB side, the core registers
 and the done queue keep toggling. No register setting is needed for this.
-The idle standard-cell power is 2.3% of that at full load in the base and
+The idle standard-cell power is 2.2% of that at full load in the base and
 2.3% in the narrowed revision (limit 15%, section 4.3). The unit gates
 take ``scan_en`` as their test enable, so ``scan_en`` held high opens them
 all and the idle saving is lost.
@@ -411,10 +414,10 @@ The table gives the budgets in func mode.
 In the shift and capture modes each port has 8.0 ns of the 40 ns period as
 input or output budget against its clock, with minimum delays of zero.
 ``scan_out`` setup is not timed in func mode, because nothing observes it
-there. All port paths met their budgets in all modes and corners in run 08.
-The worst at slow in func mode was the output ``done_slot[3]``, with
-+1.408 ns of slack. The worst port path of the narrowed revision is the
-output ``done_slot[1]``, with +0.873 ns.
+there. All port paths met their budgets in all modes and corners in run 13.
+The worst at slow in func mode was the output ``done_slot[1]``, with
++1.277 ns of slack. The worst port path of the narrowed revision is the
+output ``done_slot[5]``, with +0.640 ns.
 
 7 Resets, Test Mode and Scan
 ============================
@@ -525,22 +528,21 @@ tree, timing repair and routing then run again, with buffering and sizing as
 the only changes allowed to the netlist. The sign-off command's frozen check
 compares the narrowed layout with the base and requires the same logic, pin
 order and pins, the detector pins excepted. It passed on all four items
-(run 08), with 4,569 cells added, 5,326 removed and 4,178 resized, all
-buffers, inverter pairs and sizes.
+(run 13), with 3,677 cells added, 3,692 removed and 3,030 resized, all
+buffers, inverter pairs and sizes. The spare cells are the same in both.
 
 The table compares the main figures of the two revisions.
 
 .. table:: Figures of the two revisions
 
    ================================== ====================== ======================
-   Figure                             Base (run 08)          Narrowed
+   Figure                             Base (run 13)          Narrowed
    ================================== ====================== ======================
-   Placed cells                       83,630                 82,893
-   Setup slack, slow                  +0.341 ns              +0.232 ns
-   Hold slack, fast                   +0.049 ns              +0.046 ns
-   Wire length                        5.63 m                 5.59 m
-   DRC markers                        0                      0
-   Sign-off verdict                   SIGNOFF PASS           SIGNOFF PASS
+   Placed cells                       82,936                 82,913
+   Setup slack, slow                  +0.477 ns              +0.377 ns
+   Hold slack, fast                   +0.064 ns              +0.065 ns
+   Wire length                        5.62 m                 5.68 m
+   DRC markers, whole deck            1 (TM2.c)              1 (TM2.c)
    ================================== ====================== ======================
 
 9 Hand-off Views
@@ -652,7 +654,7 @@ chip's own derates apply to its nets up to the block's pins as usual.
 ``make handoff`` compares the models with the block timed with its derates
 at each corner, on 216 port arcs of each revision: setup and hold from six
 inputs, and the early and late clock-to-output of three outputs, at two
-clock slews. Every arc agreed within 3.6 ps in the base and 3.5 ps in the
+clock slews. Every arc agreed within 2.7 ps in the base and 4.4 ps in the
 narrowed revision, against a bound of 20 ps or 1%. The results are in
 ``liberty_check.txt`` in each hand-off folder. ``make handoff-check-fails``
 shows that a setup arc 5% long fails, and so do the models as written, with
@@ -663,15 +665,19 @@ nominal clock-to-output arcs.
 
 The following were not checked, or were checked only in part.
 
-* The extra rules of the IHP deck were not run, because the sign-off
-  configuration sets ``extra_rules = false``, and the sign-off command
-  leaves them out above 10,000 cells in any case.
-* The kit's density rules are not part of the block's sign-off. They were
-  run on the filled base by hand (run 11), and the narrowed revision was not
-  measured. TopMetal2 is empty in the block, so its global density rule
-  (TM2.c, 25%) can only be met at chip level.
-* The SPEF leaves the fill out. Its effect on timing was bounded with the
-  fill tied to ground (run 11) and is not in the sign-off figures.
+* The kit's density rule for TopMetal2 (TM2.c, at least 25% over the
+  block) fails in both revisions with one marker, because the block leaves
+  TopMetal2 to the chip. It can only be met by the chip's own TopMetal2
+  fill over the block, and it stands open in ``signoff/pending``. Every
+  other density rule passes on the filled GDS, and the IHP deck's main and
+  extra rules give no marker in either revision (run 13).
+* The release bars of the sign-off command leave the deck's extra rules
+  out above 10,000 cells, so the release runs (run 14) hold only the main
+  rules and density. The extra rules ran in the record runs of run 13.
+* Whether the extra rules gave markers on the layouts of release 1.0 is
+  not known, since their runs there were stopped unfinished (run 13).
+* The SPEF and the sign-off timing leave the fill out. Its effect on
+  timing was bounded with the fill tied to ground (section 2.4, run 12).
 * The SRAMs are black boxes in DRC and LVS, and their views are those of
   the kit. The checker of the router skips some LEF58_ENCLOSURE rules.
 * The kit has SRAM Liberty models at slow, typical and fast, so timing does
@@ -693,8 +699,8 @@ The following were not checked, or were checked only in part.
   The scaled clock tree path arcs are not compared with the block.
 * The netlist was proved equal to the RTL only with ``scan_en`` and
   ``test_mode`` low and without ``scan_out``, and some compare points rest
-  on 20,000 random cycles rather than proof (615 of 28,898 in each
-  revision, run 08).
+  on 20,000 random cycles rather than proof (488 of 28,898 in each
+  revision, run 13).
 * The crossing check is structural. Gray coding, pulse widths and data
   stability are left to the bench, and the ``rst_n`` crossings of the test
   modes are listed with a reason and not verified.

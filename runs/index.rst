@@ -32,13 +32,21 @@ Area is the synthesized standard-cell area without the 1.294 mm2 of macros.
    11    fill, base              GDS           +0.341       0            +0.049       -         0 fill     0.984
    12    spare cells, base       GDS           +0.475       0            +0.064       1,182 red 0 route    0.984
    12    spare cells, narrowed   GDS           +0.377       0            +0.065       1,163 red 0 route    0.984
+   13    record, base            GDS           +0.477       0            +0.064       1,182 red 1 TM2.c    0.984
+   13    record, narrowed        GDS           +0.377       0            +0.065       1,163 red 1 TM2.c    0.984
+   14    release 1.1, base       GDS           +0.477       0            +0.064       -         1 TM2.c    0.984
+   14    release 1.1, narrowed   GDS           +0.377       0            +0.065       -         1 TM2.c    0.984
    ===== ======================= ============= ============ ============ ============ ========= ========== ===========
 
 Hold in run 03 is the worst at either corner with ideal clocks and no hold
 repair (the descriptor store's data input). Overflow in run 04 is over raw
 track capacity; 7,845 gcell edges are over the reduced capacity. From run 08
 on, overflow counts the gcell edges over the reduced capacity at global
-route, and both revisions routed to zero violations from it. Runs 08 and
-10 give the sign-off command's setup slack at slow and hold slack at fast.
-Runs 11 and 12 give the flow's own figures, whose extraction leaves the fill out.
-With the fill tied to ground they are +0.120 ns and +0.074 ns.
+route, and both revisions routed to zero violations from it. Runs 08, 10,
+13 and 14 give the sign-off command's setup slack at slow and hold slack at
+fast. Runs 11 and 12 give the flow's own figures, whose extraction leaves
+the fill out. With the fill tied to ground, run 11 gave +0.120 and
++0.074 ns, and run 12 gave +0.323 and +0.056 ns in the base and +0.170 and
++0.073 ns in the narrowed revision. From run 13 on, the DRC count is that
+of the whole deck with its extra and density rules, and TM2.c is the kit's
+TopMetal2 density rule, which only the chip can meet.
