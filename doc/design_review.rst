@@ -10,8 +10,9 @@ Batangas-SIC Design Review
 =======
 
 The block's first design was reviewed twice against the requirements
-before design work. Each finding below was shown with a concrete failing
-case, and the Batangas-SIC Specification carries each fix. The last column
+before design work, and release 1.0 was reviewed for tapeout. Each finding
+of the first two reviews was shown with a concrete failing case, and the
+Batangas-SIC Specification carries each fix. The last column
 names the test or run that covers the finding, and its state is given in the
 README's table of results.
 
@@ -64,4 +65,28 @@ against the first form of the liveness rule and are fixed in the specification's
    R2-3   Judging against ``H + 1`` accepts the next       high     Unwritten bound judged against ``H``; the margin of one  bench run ``window`` (``edges``: d = 0,
           word to be written, so its subtraction is lost            word applies only to the retired bound (4,095)           1, 4095, 4096)
           and unflagged
+   ====== ================================================ ======== ======================================================== ==========================================
+
+4 Tapeout Review of Release 1.0
+===============================
+
+The tapeout review of release 1.0 found what a chip team would stop on.
+Release 1.1 carries the fixes, and the table names where each was run.
+
+.. table:: Findings of the tapeout review
+
+   ====== ================================================ ======== ======================================================== ==========================================
+   Item   Finding                                          Severity Fix                                                      Test or run
+   ====== ================================================ ======== ======================================================== ==========================================
+   R3-1   The IHP deck's extra rules never ran, and        high     Extra rules in every run but a release; metal fill on    runs 11 and 13; TM2.c open as a fault of
+          density was never checked                                 Metal1 to TopMetal1 and Activ fill (section 8.6)         the sign-off command, with
+                                                                                                                             ``make check-topmetal2`` beside it
+   R3-2   No spare cells for a metal-only fix              medium   756 spare cells in nine groups, the same in both         runs 12 and 13, floorplan check
+                                                                    revisions (section 8.5)
+   R3-3   Hand-off views only built, SDC sourcing the      medium   Small views committed and proved rebuilt; standalone     run 13 (``rebuilt``), ``make handoff``
+          sign-off installation, derates not on every arc           SDC by mode and corner; derates on every model arc       SDC and model checks
+   R3-4   The reset bypass is built of gates and may       low      ``test_mode`` changes only while both resets are held    written rule (section 7), integration
+          pulse when its select and an input change                 low, so both inputs of each bypass are low               notes section 7.1
+          together (MAP-008)
+   R3-5   The tag ``v1.0`` is not in a clone               low      Release 1.0 named by its commit, c8f5fda                 README
    ====== ================================================ ======== ======================================================== ==========================================
