@@ -674,8 +674,6 @@ The following were not checked, or were checked only in part.
 * The release bars of the sign-off command leave the deck's extra rules
   out above 10,000 cells, so the release runs (run 14) hold only the main
   rules and density. The extra rules ran in the record runs of run 13.
-* Whether the extra rules gave markers on the layouts of release 1.0 is
-  not known, since their runs there were stopped unfinished (run 13).
 * The SPEF and the sign-off timing leave the fill out. Its effect on
   timing was bounded with the fill tied to ground (section 2.4, run 12).
 * The SRAMs are black boxes in DRC and LVS, and their views are those of
