@@ -19,7 +19,7 @@ SIGNOFF_FLAGS ?= --release
 .DEFAULT_GOAL := all
 
 .PHONY: all lint bench model-test tables-check cases-check floorplan-check-fails \
-        signoff-function signoff-early signoff own-checks ci
+        signoff-function signoff-early signoff signoff-density own-checks ci
 
 # -----------------------------------------------------------------------------
 # Everything that the committed files rebuild
@@ -66,19 +66,38 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # Both revisions to GDS, the whole sign-off of each, and the project's own
-# checks on each beside them on the remaining cores. Every step runs, and
+# checks on each beside them on the remaining cores. The density rules run
+# beside them too, in their own configuration on the filled GDS of each
+# revision (drc only, one or two cores each), and fail the target on any
+# broken rule that signoff/pending does not hold open. Every step runs, and
 # the target fails if any of them did.
 SIGNOFF_JOBS ?= 10
+DENSITY_CONFIG = signoff/batangas_sic_density.toml
+DENSITY_JOBS  ?= 2
+
+# $(1) revision, $(2) its build folder under build/
+density_run = signoff run $(DENSITY_CONFIG) --only drc -j $(DENSITY_JOBS) -D revision=$(1) -D layout=$(2) \
+    --out $(SIGNOFF_OUT)/batangas_sic_density-$(1)
 
 signoff: layout narrow-layout handoff pictures
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
 	{ $(MAKE) --no-print-directory own-checks; base=$$?; $(MAKE) --no-print-directory narrow-own-checks; \
 	  narrow=$$?; echo "OWN CHECKS: base exit $$base, narrowed exit $$narrow"; \
 	  [ $$base -eq 0 ] && [ $$narrow -eq 0 ]; } > $(SIGNOFF_OUT)/own_checks.log 2>&1 & checks=$$!; \
+	{ $(call density_run,base,flow); base=$$?; $(call density_run,narrow,narrow); narrow=$$?; \
+	  echo "DENSITY: base exit $$base, narrowed exit $$narrow"; \
+	  [ $$base -eq 0 ] && [ $$narrow -eq 0 ]; } > $(SIGNOFF_OUT)/density.log 2>&1 & density=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/batangas_sic || status=1; \
 	signoff run $(NARROW_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/batangas_sic_narrow || status=1; \
 	wait $$checks || status=1; \
+	wait $$density || status=1; \
 	grep -h -e '^[A-Z ]*PASS' -e 'FAIL' -e '^OWN CHECKS' $(SIGNOFF_OUT)/own_checks.log; \
+	grep -h -e '^SIGNOFF' -e '^DENSITY' $(SIGNOFF_OUT)/density.log; \
+	exit $$status
+
+# The density configuration alone, on both revisions
+signoff-density: layout narrow-layout
+	@status=0; $(call density_run,base,flow) || status=1; $(call density_run,narrow,narrow) || status=1; \
 	exit $$status
 
 own-checks: check-scan check-scan-fails check-xprop check-xprop-fails check-clocks check-idle-power \

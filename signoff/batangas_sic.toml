@@ -44,13 +44,17 @@ name = "capture"
 sdc  = ["constraints/capture.sdc"]
 
 # Decks
-# Every run but a release holds the deck's extra rules, which take over an
-# hour on one core for this die; a release leaves them out above 10,000
-# cells. The density rules read the filled GDS.
+# The kit's main rules run in every run, and the extra rules in every run but
+# a release, which leaves them out above 10,000 cells (they take over an hour
+# on one core for this die). The density rules judge a filled chip, and their
+# TM2.c holds TopMetal2, the chip's layer by the specification's layer rule,
+# to 25% over the block's outline: they run on this same filled GDS in the
+# density configuration (signoff/batangas_sic_density.toml), which make
+# signoff runs for both revisions.
 
 [decks]
 extra_rules = true
-density     = true
+density     = false
 
 # Memories
 
