@@ -6,6 +6,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include $(ROOT)/flow/flow.mk
 include $(ROOT)/eco/narrow/narrow.mk
+include $(ROOT)/eco/scan_out/scan_out.mk
 include $(ROOT)/flow/handoff.mk
 include $(ROOT)/scripts/checks.mk
 -include $(ROOT)/models/model.mk
@@ -25,7 +26,7 @@ SIGNOFF_FLAGS ?= --release
 # Everything that the committed files rebuild
 # -----------------------------------------------------------------------------
 
-all: layout narrow-layout
+all: layout narrow-layout scan-out-fix
 
 # -----------------------------------------------------------------------------
 # RTL, model and bench

@@ -202,6 +202,33 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.hash
 FINAL_CORNERS = slow fast
 FINAL_MODES   = func shift capture
 
+# The final folder from the stock steps' results: DEF, netlist and SDC, the
+# GDS with its Activ fill, the parasitics at each corner and the timing of
+# every mode and corner. The database is copied last, so that it marks a
+# complete stage.
+# $(1) the stock steps' results folder, $(2) final folder
+define final_outputs
+	cp $(1)/6_final.def $(2)/batangas_sic.def
+	cp $(1)/6_final.v $(2)/batangas_sic.v
+	cp $(1)/6_final.sdc $(2)/batangas_sic.sdc
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/device_fill.py $(1)/6_final.gds $(2)/batangas_sic.gds \
+	    > $(2)/device_fill.log 2>&1 || { tail -20 $(2)/device_fill.log; exit 1; }
+	cat $(2)/device_fill.log
+	SIC_DEF=$(2)/batangas_sic.def SIC_SPEF=$(2)/batangas_sic_typ.spef \
+	    $(OPENROAD) -threads $(TOOL_THREADS) -no_splash -exit $(FLOW_ROOT)/flow/parasitics.tcl \
+	    > $(2)/parasitics.log 2>&1 || { tail -20 $(2)/parasitics.log; exit 1; }
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/' $(2)/batangas_sic_typ.spef > $(2)/batangas_sic_slow.spef
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 0.88 PF/' $(2)/batangas_sic_typ.spef > $(2)/batangas_sic_fast.spef
+	for mode in $(FINAL_MODES); do for corner in $(FINAL_CORNERS); do \
+	    SIC_ODB=$(1)/6_final.odb SIC_SPEF=$(2)/batangas_sic_$$corner.spef SIC_CORNER=$$corner \
+	    SIC_SDC=$(FLOW_ROOT)/constraints/$$mode.sdc \
+	        $(call layout_script,$(FLOW_ROOT)/flow/final_timing.tcl) > $(2)/timing_$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(2)/timing_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	grep -h ' final ' $(2)/timing_*.log
+	cp $(1)/6_final.odb $(2)/batangas_sic.odb
+endef
+
 final: $(FINAL_DIR)/batangas_sic.odb
 
 # The stock final step connects the supplies of the fill cells, and writes
@@ -210,32 +237,14 @@ final: $(FINAL_DIR)/batangas_sic.odb
 # top cell where no cell stands (core margins and macro halos). The kit's
 # extraction rules are nominal, so the slow and fast SPEF scale the
 # capacitance by 1.12 and 0.88, the spread of its maximum and minimum rule
-# sets. The database is copied last, so that it marks a complete stage.
+# sets.
 $(FINAL_DIR)/batangas_sic.odb: $(FLOW_BUILD)/final.hash
 	rm -rf $(FINAL_DIR) $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route* $(ORFS_RESULTS)/6_*
 	mkdir -p $(FINAL_DIR)
 	python3 $(FLOW_ROOT)/flow/fill_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(ORFS_WORK)/fill_rules.json
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
-	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DIR)/batangas_sic.def
-	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/batangas_sic.v
-	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL_DIR)/batangas_sic.sdc
-	$(PYTHON_EXE) $(FLOW_ROOT)/flow/device_fill.py $(ORFS_RESULTS)/6_final.gds $(FINAL_DIR)/batangas_sic.gds \
-	    > $(FINAL_DIR)/device_fill.log 2>&1 || { tail -20 $(FINAL_DIR)/device_fill.log; exit 1; }
-	cat $(FINAL_DIR)/device_fill.log
-	SIC_DEF=$(FINAL_DIR)/batangas_sic.def SIC_SPEF=$(FINAL_DIR)/batangas_sic_typ.spef \
-	    $(OPENROAD) -threads $(TOOL_THREADS) -no_splash -exit $(FLOW_ROOT)/flow/parasitics.tcl \
-	    > $(FINAL_DIR)/parasitics.log 2>&1 || { tail -20 $(FINAL_DIR)/parasitics.log; exit 1; }
-	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/' $(FINAL_DIR)/batangas_sic_typ.spef > $(FINAL_DIR)/batangas_sic_slow.spef
-	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 0.88 PF/' $(FINAL_DIR)/batangas_sic_typ.spef > $(FINAL_DIR)/batangas_sic_fast.spef
-	for mode in $(FINAL_MODES); do for corner in $(FINAL_CORNERS); do \
-	    SIC_ODB=$(ORFS_RESULTS)/6_final.odb SIC_SPEF=$(FINAL_DIR)/batangas_sic_$$corner.spef SIC_CORNER=$$corner \
-	    SIC_SDC=$(FLOW_ROOT)/constraints/$$mode.sdc \
-	        $(call layout_script,$(FLOW_ROOT)/flow/final_timing.tcl) > $(FINAL_DIR)/timing_$${mode}_$$corner.log 2>&1 \
-	        || { tail -20 $(FINAL_DIR)/timing_$${mode}_$$corner.log; exit 1; }; \
-	done; done
-	grep -h ' final ' $(FINAL_DIR)/timing_*.log
-	cp $(ORFS_RESULTS)/6_final.odb $@
+	$(call final_outputs,$(ORFS_RESULTS),$(FINAL_DIR))
 
 $(FINAL_DIR)/batangas_sic.def $(FINAL_DIR)/batangas_sic.gds: $(FINAL_DIR)/batangas_sic.odb
 
