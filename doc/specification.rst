@@ -435,7 +435,20 @@ the DEF and the GDS alike. Activ fill is added to the GDS alone, where no
 cell stands (core margins and macro halos), because the cells leave the
 global Activ density below the kit's 35%. TopMetal2 belongs to the chip and
 holds no shape of the block, fill included, so the kit's global TopMetal2
-density rule can only be met by the chip's own fill over the block.
+density rule (TM2.c, at least 25%) can only be met by the chip's own fill
+over the block.
+
+The release configuration of each revision runs the kit's main rules on
+the filled GDS, and its extra rules in every run but a release. The density
+rules judge a filled chip, so they run in a configuration of their own, the
+density configuration, on the same filled GDS and database with the same
+limits, and ``make signoff`` runs it for both revisions beside the release
+runs. Every density rule but TM2.c passes there, and the integration notes
+(section 2.4) give each layer's density with its run. TM2.c stays open in
+the pending list as a fault of the sign-off command (``tool:``), since it
+holds the block to a layer that is the chip's, and the own TopMetal2 check
+shows that the block leaves that layer empty. The chip's own TopMetal2 fill
+over the block must meet TM2.c.
 
 The extracted parasitics and the sign-off timing leave the fill out. A run
 that ties every fill shape to ``VSS`` and extracts again bounds what the
