@@ -26,7 +26,9 @@ south pins of the base, and is to differ from it only in buffering and
 sizing, which the frozen check of its sign-off tests (section 8). In run
 13 both revisions passed every check of the sign-off command, the IHP
 deck's extra rules included, except the kit's density rule on TopMetal2
-(TM2.c), which the block leaves to the chip (section 10).
+(TM2.c), which the block leaves to the chip (section 10). The release
+configurations run the deck's main rules, and the density rules run in a
+configuration of their own on the same filled GDS (section 2.4).
 
 Base figures below come from run 13 (build folder ``build/flow``) unless
 another source is named. Narrowed figures come from the narrowed build
@@ -148,6 +150,37 @@ from the TopMetal1 supply pins.
    Metal5     5 x 5 to 1 x 5     0.50             0.80             1,968,695
    TopMetal1  10 x 5             3.00             4.90             1,163,750
    ========== ================== ================ ================ =================
+
+The density rules of the kit judge a filled chip, so the sign-off runs
+them in a configuration of their own, the density configuration, on the
+same filled GDS and database as each revision's release configuration and
+with the same limits. ``make signoff`` runs it for both revisions beside
+the release runs, which hold the deck's main rules (and its extra rules in
+every run but a release). Every density rule passes in both revisions
+except TM2.c, which wants at least 25% TopMetal2 over the block: TopMetal2
+is the chip's, the block leaves it empty, and TM2.c stays open as a fault of
+the sign-off command (``tool:``) that the chip's own TopMetal2 fill over the
+block must meet. The table gives each layer's global density on the filled
+GDS from the density configuration (run 15).
+
+.. table:: Global density of the filled GDS, density configuration (run 15)
+
+   ========== ============ ============ ============ ============
+   Layer      Kit's range  Base         Narrowed     Rule
+   ========== ============ ============ ============ ============
+   Activ      35 to 55%    39.20%       39.81%       pass
+   GatPoly    15% or more  20.54%       19.79%       pass
+   Metal1     35 to 60%    37.91%       38.99%       pass
+   Metal2     35 to 60%    38.82%       37.23%       pass
+   Metal3     35 to 60%    36.57%       35.59%       pass
+   Metal4     35 to 60%    46.72%       45.28%       pass
+   Metal5     35 to 60%    51.42%       50.21%       pass
+   TopMetal1  25 to 70%    48.99%       48.99%       pass
+   TopMetal2  25 to 70%    0.00%        0.00%        TM2.c, open
+   ========== ============ ============ ============ ============
+
+Metal3 has the thinnest margin, 0.59 points in the narrowed revision. The
+deck's windowed density rules pass on every layer as well.
 
 The extraction of the flow and the SPEF of the hand-off leave the fill out.
 With every fill shape tied to ``VSS``, which couples more than floating
@@ -542,7 +575,9 @@ The table compares the main figures of the two revisions.
    Setup slack, slow                  +0.477 ns              +0.377 ns
    Hold slack, fast                   +0.064 ns              +0.065 ns
    Wire length                        5.62 m                 5.68 m
-   DRC markers, whole deck            1 (TM2.c)              1 (TM2.c)
+   DRC markers, main rules (run 15)   0                      0
+   DRC markers, whole deck (run 13)   1 (TM2.c)              1 (TM2.c)
+   Density rules broken (run 15)      1 (TM2.c)              1 (TM2.c)
    ================================== ====================== ======================
 
 9 Hand-off Views
@@ -668,12 +703,15 @@ The following were not checked, or were checked only in part.
 * The kit's density rule for TopMetal2 (TM2.c, at least 25% over the
   block) fails in both revisions with one marker, because the block leaves
   TopMetal2 to the chip. It can only be met by the chip's own TopMetal2
-  fill over the block, and it stands open in ``signoff/pending``. Every
-  other density rule passes on the filled GDS, and the IHP deck's main and
-  extra rules give no marker in either revision (run 13).
+  fill over the block. It stands open in ``signoff/pending`` under the
+  density configuration, which runs the density rules on the filled GDS of
+  both revisions and in which every other density rule passes (section
+  2.4, run 15). The IHP deck's main and extra rules give no marker in
+  either revision (run 13).
 * The release bars of the sign-off command leave the deck's extra rules
-  out above 10,000 cells, so the release runs (run 14) hold only the main
-  rules and density. The extra rules ran in the record runs of run 13.
+  out above 10,000 cells, so the release runs (run 15) hold only the main
+  rules; the density rules run beside them in the density configuration.
+  The extra rules ran in the record runs of run 13.
 * The SPEF and the sign-off timing leave the fill out. Its effect on
   timing was bounded with the fill tied to ground (section 2.4, run 12).
 * The SRAMs are black boxes in DRC and LVS, and their views are those of

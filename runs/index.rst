@@ -36,6 +36,8 @@ Area is the synthesized standard-cell area without the 1.294 mm2 of macros.
    13    record, narrowed        GDS           +0.377       0            +0.065       1,163 red 1 TM2.c    0.984
    14    release 1.1, base       GDS           +0.477       0            +0.064       -         1 TM2.c    0.984
    14    release 1.1, narrowed   GDS           +0.377       0            +0.065       -         1 TM2.c    0.984
+   15    release 1.1, base       GDS           +0.477       0            +0.064       -         0, dens. 1 0.984
+   15    release 1.1, narrowed   GDS           +0.377       0            +0.065       -         0, dens. 1 0.984
    ===== ======================= ============= ============ ============ ============ ========= ========== ===========
 
 Hold in run 03 is the worst at either corner with ideal clocks and no hold
@@ -49,4 +51,6 @@ the fill out. With the fill tied to ground, run 11 gave +0.120 and
 +0.074 ns, and run 12 gave +0.323 and +0.056 ns in the base and +0.170 and
 +0.073 ns in the narrowed revision. From run 13 on, the DRC count is that
 of the whole deck with its extra and density rules, and TM2.c is the kit's
-TopMetal2 density rule, which only the chip can meet.
+TopMetal2 density rule, which only the chip can meet. In run 15 the release
+runs hold the main rules (0 markers) and the density configuration the
+density rules (1 marker, TM2.c).
