@@ -90,3 +90,20 @@ Release 1.1 carries the fixes, and the table names where each was run.
           together (MAP-008)
    R3-5   The tag ``v1.0`` is not in a clone               low      Release 1.0 named by its commit, c8f5fda                 README
    ====== ================================================ ======== ======================================================== ==========================================
+
+5 Release 1.2
+=============
+
+Release 1.1 left one weakness that a chip team meets in its own
+simulation, and release 1.2 fixes it in the metal layers.
+
+.. table:: Findings fixed in release 1.2
+
+   ====== ================================================ ======== ======================================================== ==========================================
+   Item   Finding                                          Severity Fix                                                      Test or run
+   ====== ================================================ ======== ======================================================== ==========================================
+   R4-1   ``scan_out[6:0]`` are unknown after reset in     medium   Each scan output is the chain's end AND ``test_mode``,   runs 16 and 17: the reset check asserts
+          four-state simulation, and outside test every             built from 17 spare cells wired in metal alone           every scan output 0 and fails on release
+          scan output follows its chain's last flip-flop            (section 8.5); the sign-off compares the scan outputs    1.1; the scan flush passes through the
+          and toggles, while the RTL drives 0                       with the RTL                                             gates; frozen ``base_layers`` passes
+   ====== ================================================ ======== ======================================================== ==========================================

@@ -311,6 +311,13 @@ its select does. The chip must assert both resets at least one ``pclk``
 period before ``test_mode`` changes and keep them asserted for at least one
 ``pclk`` period after it.
 
+Each scan output is the last flip-flop of its chain AND ``test_mode``. In
+func mode every scan output is therefore 0, as the RTL drives it, and in
+shift and capture (``test_mode`` high) it shows the chain's last bit. Release
+1.2 built the gates from spare cells in the metal layers alone (section
+8.5), so the scan stitch is unchanged and the RTL ties ``scan_out`` low. A
+build of all layers would gate the scan outputs in the stitch instead.
+
 APB accesses to core registers cross to ``clk`` by a four-phase handshake.
 The APB side holds address, write data and direction in registers and raises
 a request level, which a two-stage synchronizer brings to ``clk``. The core
@@ -425,6 +432,29 @@ data pins, so they load no clock tree, draw no clock power and hold a known
 0. A fix that uses one connects its clock pin to the nearest leaf net of
 the right clock, its reset pin to that domain's synchronized reset and its
 data pin to the new logic, and then retimes the block.
+
+Release 1.2 took 17 spare cells of the ``lane1`` group, the group nearest
+the scan output pins, for the scan output gates (section 7), the same cells
+by name in both revisions: for each chain a NAND2 of the chain's end and
+``test_mode`` and an inverter that drives the port's output buffer, and one
+buffer that takes ``test_mode`` from the nearest net of its buffer tree and
+drives the eight NAND2 inputs (a fanout of 8, the kit's limit). The fix
+script (``eco/scan_out``) picks the NAND2 cells nearest the pins and the
+inverters and buffer nearest those, takes them off their tie nets and wires
+them in the metal layers alone.
+
+.. table:: Spare cells used by release 1.2 and left
+
+   ============ ========================================================== ===================================
+   Group        Used                                                       Left
+   ============ ========================================================== ===================================
+   lane1        nand2 0, 2, 4, 6, 8, 10, 12, 13; inv 0, 2, 4, 6, 8, 10,    inv 8, nand2 8, nor2 16, buf 11,
+                12, 13; buf 0                                              mux2 12, dff 12
+   other eight  none                                                       84 each
+   ============ ========================================================== ===================================
+
+739 of the 756 spare cells are left. Chain ``n`` takes NAND2 and inverter
+in this order of ``n`` from 0 to 7: 12, 8, 4, 13, 0, 2, 6, 10.
 
 8.6 Fill
 --------
