@@ -11,8 +11,9 @@ include $(ROOT)/flow/handoff.mk
 include $(ROOT)/scripts/checks.mk
 -include $(ROOT)/models/model.mk
 
-SIGNOFF_CONFIG = signoff/batangas_sic.toml
-NARROW_CONFIG  = signoff/batangas_sic_narrow.toml
+SIGNOFF_CONFIG   = signoff/batangas_sic.toml
+NARROW_CONFIG    = signoff/batangas_sic_narrow.toml
+RELATION_CONFIG  = signoff/batangas_sic_narrow_base.toml
 SIGNOFF_OUT    = build/signoff
 # The release bars: nothing may be open, and the record is compared.
 SIGNOFF_FLAGS ?= --release
@@ -66,12 +67,13 @@ floorplan-check-fails:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-# Both revisions to GDS, the whole sign-off of each, and the project's own
-# checks on each beside them on the remaining cores. The density rules run
-# beside them too, in their own configuration on the filled GDS of each
-# revision (drc only, one or two cores each), and fail the target on any
-# broken rule that signoff/pending does not hold open. Every step runs, and
-# the target fails if any of them did.
+# Both revisions to GDS with the scan output fix of release 1.2, the whole
+# sign-off of each, and the project's own checks on each beside them on the
+# remaining cores. Beside them too run the density rules, in their own
+# configuration on the filled GDS of each revision (drc only, one or two
+# cores each), which fail the target on any broken rule that signoff/pending
+# does not hold open, and the narrowed revision's comparison with the base
+# (frozen only). Every step runs, and the target fails if any of them did.
 SIGNOFF_JOBS ?= 10
 DENSITY_CONFIG = signoff/batangas_sic_density.toml
 DENSITY_JOBS  ?= 2
@@ -80,29 +82,41 @@ DENSITY_JOBS  ?= 2
 density_run = signoff run $(DENSITY_CONFIG) --only drc -j $(DENSITY_JOBS) -D revision=$(1) -D layout=$(2) \
     --out $(SIGNOFF_OUT)/batangas_sic_density-$(1)
 
-signoff: layout narrow-layout handoff pictures
+signoff: scan-out-fix handoff pictures
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
 	{ $(MAKE) --no-print-directory own-checks; base=$$?; $(MAKE) --no-print-directory narrow-own-checks; \
 	  narrow=$$?; echo "OWN CHECKS: base exit $$base, narrowed exit $$narrow"; \
 	  [ $$base -eq 0 ] && [ $$narrow -eq 0 ]; } > $(SIGNOFF_OUT)/own_checks.log 2>&1 & checks=$$!; \
-	{ $(call density_run,base,flow); base=$$?; $(call density_run,narrow,narrow); narrow=$$?; \
-	  echo "DENSITY: base exit $$base, narrowed exit $$narrow"; \
-	  [ $$base -eq 0 ] && [ $$narrow -eq 0 ]; } > $(SIGNOFF_OUT)/density.log 2>&1 & density=$$!; \
+	{ $(call density_run,base,scan_out/base); code=$$?; echo "DENSITY: base exit $$code"; exit $$code; } \
+	    > $(SIGNOFF_OUT)/density_base.log 2>&1 & density_base=$$!; \
+	{ $(call density_run,narrow,scan_out/narrow); code=$$?; echo "DENSITY: narrowed exit $$code"; exit $$code; } \
+	    > $(SIGNOFF_OUT)/density_narrow.log 2>&1 & density_narrow=$$!; \
+	{ signoff run $(RELATION_CONFIG) --only frozen -j 2 --out $(SIGNOFF_OUT)/batangas_sic_narrow_base; code=$$?; \
+	  echo "NARROWED AGAINST BASE: exit $$code"; exit $$code; } > $(SIGNOFF_OUT)/relation.log 2>&1 & relation=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/batangas_sic || status=1; \
 	signoff run $(NARROW_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/batangas_sic_narrow || status=1; \
 	wait $$checks || status=1; \
-	wait $$density || status=1; \
+	wait $$density_base || status=1; \
+	wait $$density_narrow || status=1; \
+	wait $$relation || status=1; \
 	grep -h -e '^[A-Z ]*PASS' -e 'FAIL' -e '^OWN CHECKS' $(SIGNOFF_OUT)/own_checks.log; \
-	grep -h -e '^SIGNOFF' -e '^DENSITY' $(SIGNOFF_OUT)/density.log; \
+	grep -h -e '^SIGNOFF' -e '^DENSITY' -e '^NARROWED' $(SIGNOFF_OUT)/density_*.log $(SIGNOFF_OUT)/relation.log; \
 	exit $$status
 
 # The density configuration alone, on both revisions
-signoff-density: layout narrow-layout
-	@status=0; $(call density_run,base,flow) || status=1; $(call density_run,narrow,narrow) || status=1; \
-	exit $$status
+signoff-density: scan-out-fix
+	@status=0; $(call density_run,base,scan_out/base) || status=1; \
+	$(call density_run,narrow,scan_out/narrow) || status=1; exit $$status
 
-own-checks: check-scan check-scan-fails check-xprop check-xprop-fails check-clocks check-idle-power \
-    check-topmetal2 check-topmetal2-fails
+# The own checks on the fixed base. The reset and scan checks must also
+# reject release 1.1's scan outputs, which follow the chain ends.
+FIX_CHECKS = $(MAKE) --no-print-directory -f $(ROOT)/scripts/checks.mk FLOW_BUILD=$(SCAN_FIX_BASE) \
+    CHECK_BUILD=$(ROOT)/build/checks SCAN_SHIFT_FLAGS=--gated UNGATED_ODB=$(FINAL_DIR)/batangas_sic.odb
+
+own-checks: scan-out-fix-base
+	$(FIX_CHECKS) check-scan check-scan-fails check-xprop check-xprop-fails check-scan-out-fails \
+	    check-clocks check-idle-power check-topmetal2 check-topmetal2-fails
+	$(MAKE) --no-print-directory scan-out-fix-fails
 
 signoff-early: $(FLOW_BUILD)/global_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/global_place.def --out $(SIGNOFF_OUT)/early
@@ -120,9 +134,9 @@ define routed_picture
 	    > $(1)/final_picture.log 2>&1 || { tail -5 $(1)/final_picture.log; exit 1; }
 endef
 
-pictures: layout narrow-layout
-	$(call routed_picture,$(FLOW_BUILD))
-	$(call routed_picture,$(NARROW_BUILD))
+pictures: scan-out-fix scan-out-pictures
+	$(call routed_picture,$(SCAN_FIX_BASE))
+	$(call routed_picture,$(SCAN_FIX_NARROW))
 
 # -----------------------------------------------------------------------------
 # Continuous integration

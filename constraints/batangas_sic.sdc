@@ -157,11 +157,10 @@ set_output_delay {*}$core_clock -min 0.0      $core_scan_out
 set_output_delay {*}$apb_clock  -max $test_ns [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_clock  -min 0.0      [get_ports {scan_out[7]}]
 
-if {$sic_mode eq "func"} {
-    # In func mode nobody observes scan_out, so its setup is not timed. The
-    # port keeps its hold check.
-    set_false_path -setup -to [get_ports scan_out*]
-}
+# In func mode test_mode is 0, and each scan output is its chain's end AND
+# test_mode (release 1.2), so it is a constant 0 with no path to time. The
+# setup exception that release 1.1 set here for the scan outputs of func
+# mode matched no path once they were gated, and was taken out.
 
 #------------------------------------------------------------------------------
 # Resets

@@ -5,29 +5,29 @@ batangas_sic,bench_advance_start_ns,205977
 batangas_sic,cell_area_um2,1.24526e+06
 batangas_sic,core_area_um2,4.81008e+06
 batangas_sic,die_area_um2,4.98651e+06
-batangas_sic,excepted_endpoints,1020
-batangas_sic,exceptions,13
-batangas_sic,hold_slack_ns,0.063856
+batangas_sic,excepted_endpoints,1012
+batangas_sic,exceptions,12
+batangas_sic,hold_slack_ns,0.061145
 batangas_sic,max_delays_ns,48.333
 batangas_sic,period_ns,8.333
-batangas_sic,power_mw,108.776
-batangas_sic,setup_slack_ns,0.477149
+batangas_sic,power_mw,108.786
+batangas_sic,setup_slack_ns,0.477431
 batangas_sic,synth_cells,67710
 batangas_sic,timed_endpoints,69740
-batangas_sic,wire_length_um,5.62029e+06
+batangas_sic,wire_length_um,5.6265e+06
 batangas_sic_narrow,bench_advance_cycles,50908
 batangas_sic_narrow,bench_advance_end_ns,630248
 batangas_sic_narrow,bench_advance_start_ns,205977
 batangas_sic_narrow,cell_area_um2,1.24135e+06
 batangas_sic_narrow,core_area_um2,4.56547e+06
 batangas_sic_narrow,die_area_um2,4.73655e+06
-batangas_sic_narrow,excepted_endpoints,1020
-batangas_sic_narrow,exceptions,13
-batangas_sic_narrow,hold_slack_ns,0.065395
+batangas_sic_narrow,excepted_endpoints,1012
+batangas_sic_narrow,exceptions,12
+batangas_sic_narrow,hold_slack_ns,0.065393
 batangas_sic_narrow,max_delays_ns,48.333
 batangas_sic_narrow,period_ns,8.333
-batangas_sic_narrow,power_mw,108.816
+batangas_sic_narrow,power_mw,108.826
 batangas_sic_narrow,setup_slack_ns,0.37747
 batangas_sic_narrow,synth_cells,67710
 batangas_sic_narrow,timed_endpoints,69740
-batangas_sic_narrow,wire_length_um,5.67666e+06
+batangas_sic_narrow,wire_length_um,5.68432e+06

@@ -30,7 +30,7 @@ CHECK_MODELS = $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 
 .PHONY: check-scan check-scan-fails check-xprop check-xprop-fails check-clocks check-idle-power check-stage \
-    check-topmetal2 check-topmetal2-fails
+    check-topmetal2 check-topmetal2-fails check-scan-out-fails
 
 #------------------------------------------------------------------------------
 # Netlist of the stage
@@ -52,8 +52,12 @@ $(CHECK_NETLIST): $(CHECK_ODB) | check-stage
 
 SCAN_SHIFT = python3 $(CHECKS_ROOT)/scripts/scan_shift.py --models $(CHECK_MODELS) --simulator "$(sim_command)"
 
+# --gated: every chain must reach its scan output through a gate of
+# test_mode, as in the fixed layouts of release 1.2.
+SCAN_SHIFT_FLAGS ?=
+
 check-scan: $(CHECK_NETLIST)
-	cd $(CHECKS_ROOT) && $(SCAN_SHIFT) --netlist $(CHECK_NETLIST) --out $(CHECK_BUILD)/scan
+	cd $(CHECKS_ROOT) && $(SCAN_SHIFT) --netlist $(CHECK_NETLIST) --out $(CHECK_BUILD)/scan $(SCAN_SHIFT_FLAGS)
 
 # Two links swapped between chains 0 and 1 must fail.
 check-scan-fails: $(CHECK_NETLIST)
@@ -86,6 +90,32 @@ check-xprop-fails:
 	@echo "PASS: the reset check rejects the unknown pslverr"
 
 #------------------------------------------------------------------------------
+# Scan outputs of a layout before the scan output fix
+#------------------------------------------------------------------------------
+
+# The database of release 1.1, whose scan outputs follow the chain ends
+# outside test: the reset check must find them not 0, and the scan check
+# with --gated must find them ungated.
+UNGATED_ODB ?=
+UNGATED_BUILD = $(CHECK_BUILD)/scan_out_ungated
+
+check-scan-out-fails:
+	@test -n "$(UNGATED_ODB)" || { echo "FAIL: UNGATED_ODB names no database"; exit 1; }
+	mkdir -p $(UNGATED_BUILD)
+	SIC_ODB=$(UNGATED_ODB) SIC_NETLIST=$(UNGATED_BUILD)/netlist.v \
+	    $(call layout_script,$(CHECKS_ROOT)/scripts/write_netlist.tcl) > $(UNGATED_BUILD)/netlist.log 2>&1 \
+	    || { tail -5 $(UNGATED_BUILD)/netlist.log; exit 1; }
+	cd $(CHECKS_ROOT) && ! $(RESET_XCHECK) --netlist $(UNGATED_BUILD)/netlist.v --out $(UNGATED_BUILD)/xprop \
+	    > $(UNGATED_BUILD)/xprop.log 2>&1
+	grep -m1 'scan_out is' $(UNGATED_BUILD)/xprop.log
+	grep '^RESET XCHECK FAIL' $(UNGATED_BUILD)/xprop.log
+	cd $(CHECKS_ROOT) && ! $(SCAN_SHIFT) --netlist $(UNGATED_BUILD)/netlist.v --out $(UNGATED_BUILD)/scan --gated \
+	    > $(UNGATED_BUILD)/scan.log 2>&1
+	grep -m1 'is not gated by test_mode' $(UNGATED_BUILD)/scan.log
+	grep '^SCAN SHIFT FAIL' $(UNGATED_BUILD)/scan.log
+	@echo "PASS: the reset and scan checks reject the ungated scan outputs of $(UNGATED_ODB)"
+
+#------------------------------------------------------------------------------
 # Clock tree
 #------------------------------------------------------------------------------
 
@@ -114,23 +144,25 @@ POWER_SCOPE = activity_top.bench.dut
 bench_passed = verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(1) | tail -1); echo "$(notdir $(1)): $$verdict"; \
     test "$$verdict" = "BENCH PASS"
 
-# The idle run counts from its start, reset and setup included. The
-# workload counts over its sustained part, which the bench prints after a
-# first run without the count.
+# The bench checks every output known in its netlist runs, the scan outputs
+# too, which the fix of release 1.2 holds at 0 outside test (release 1.1
+# needed +scan_out_free here). The idle run counts from its start, reset and
+# setup included. The workload counts over its sustained part, which the
+# bench prints after a first run without the count.
 check-idle-power: $(CHECK_NETLIST)
 	rm -rf $(POWER_BUILD)
 	mkdir -p $(POWER_BUILD)
-	cd $(CHECKS_ROOT) && $(sim_command) --top activity_top $(POWER_BENCH) +test=idle +scan_out_free \
+	cd $(CHECKS_ROOT) && $(sim_command) --top activity_top $(POWER_BENCH) +test=idle \
 	    $(call sim_activity,$(POWER_BUILD)/idle.saif,$(POWER_SCOPE),0) > $(POWER_BUILD)/idle.log 2>&1; \
 	    $(call bench_passed,$(POWER_BUILD)/idle.log)
 	cd $(CHECKS_ROOT) && $(sim_command) --top tb_batangas_sic -f tb/bench.f $(CHECK_NETLIST) $(CHECK_MODELS) \
-	    +test=workload +scan_out_free > $(POWER_BUILD)/workload_window.log 2>&1; \
+	    +test=workload > $(POWER_BUILD)/workload_window.log 2>&1; \
 	    $(call bench_passed,$(POWER_BUILD)/workload_window.log)
 	cd $(CHECKS_ROOT) && from=$$(sed -n 's/^FIGURE advance_start_ns //p' $(POWER_BUILD)/workload_window.log); \
 	    to=$$(sed -n 's/^FIGURE advance_end_ns //p' $(POWER_BUILD)/workload_window.log); \
 	    test -n "$$from" && test -n "$$to" || { echo "FAIL: the workload printed no advance window"; exit 1; }; \
 	    echo "workload window $$from to $$to ns"; \
-	    $(sim_command) --top activity_top $(POWER_BENCH) +test=workload +scan_out_free \
+	    $(sim_command) --top activity_top $(POWER_BENCH) +test=workload \
 	        +activity_from_ns=$$from +activity_to_ns=$$to \
 	        $(call sim_activity,$(POWER_BUILD)/workload.saif,$(POWER_SCOPE),$$from) > $(POWER_BUILD)/workload.log 2>&1; \
 	    grep "^ACTIVITY to $$to ns" $(POWER_BUILD)/workload.log

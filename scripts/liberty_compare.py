@@ -156,7 +156,7 @@ CHECK_TYPES = {'setup': 'setup_rising', 'hold': 'hold_rising'}
 
 
 class Model:
-    def __init__(self, path):
+    def __init__(self, path, static_inputs=()):
         with open(path) as handle:
             library = parse(handle.read())
         self.templates = {group.name(): group for group in library.children('lu_table_template')}
@@ -171,11 +171,22 @@ class Model:
                 for pin in group.children('pin'):
                     self.pins[pin.name()] = pin
         # Port to port arcs are not timed by the check, so a model with one
-        # can't pass it.
-        combinational = [pin for pin in self.pins.values() for timing in pin.children('timing')
-                         if timing.attributes.get('timing_type', 'combinational').startswith('combinational')]
+        # can't pass it, unless the arc starts at an input that is constant in
+        # every mode. Those arcs are listed as not compared.
+        self.untimed = []
+        combinational = []
+        for name, pin in self.pins.items():
+            for timing in pin.children('timing'):
+                if not timing.attributes.get('timing_type', 'combinational').startswith('combinational'):
+                    continue
+                related = timing.attributes.get('related_pin', '').strip('"')
+                if related in static_inputs:
+                    self.untimed.append((related, name))
+                else:
+                    combinational.append((related, name))
         if combinational:
-            raise ValueError(f'{path}: {len(combinational)} combinational arcs, which the check does not time')
+            raise ValueError(f'{path}: {len(combinational)} combinational arcs, which the check does not time '
+                             f'(first from {combinational[0][0]} to {combinational[0][1]})')
 
     def arcs(self, port, clock, timing_type):
         if port not in self.pins:
@@ -238,9 +249,11 @@ def compare(arguments):
     bound_ns = arguments.bound_ps / 1000.0
     lines = []
     failures = 0
+    untimed = set()
     for corner_spec in arguments.corner:
         corner, lib_path, times_path = corner_spec.split(',')
-        model = Model(lib_path)
+        model = Model(lib_path, arguments.static_input or ())
+        untimed.update(model.untimed)
         for row in read_times(times_path):
             slew = float(row['slew'])
             load = float(row['load'])
@@ -269,10 +282,23 @@ def compare(arguments):
         'timing with the data leaving the port at the clock edge. Clock to output is',
         'the model\'s delay at the clock port slew and the external load plus the',
         'model\'s pin capacitance, against the block\'s late (max) or early (min)',
-        'arrival at the port with that load. The model has no combinational arc.',
+        'arrival at the port with that load.',
         'Times in ns, load in fF, difference and bound in ps. The bound is the larger',
         f'of {arguments.bound_ps:g} ps and {arguments.bound_percent:g}% of the block\'s figure.',
         '',
+    ]
+    if untimed:
+        starts = sorted({start for start, _ in untimed})
+        ends = sorted({end for _, end in untimed})
+        header += [
+            f'Not compared: the combinational arcs from {", ".join(starts)} to {", ".join(ends)}',
+            f'({len(untimed)} start and end pairs). These inputs are constant in every mode of the block,',
+            'so no timed path runs through the arcs. Every other combinational arc fails the check.',
+            '',
+        ]
+    else:
+        header += ['The model has no combinational arc.', '']
+    header += [
         f'{"arc":<36} {"corner":<5} {"slew":>6} {"load":>7} {"liberty":>9} {"own":>9} '
         f'{"diff":>8} {"bound":>6}  status',
     ]
@@ -328,6 +354,8 @@ def main():
     check.add_argument('--bound-ps', type=float, default=20.0)
     check.add_argument('--bound-percent', type=float, default=2.0)
     check.add_argument('--output')
+    check.add_argument('--static-input', action='append',
+                       help='an input constant in every mode, whose combinational arcs are listed and not compared')
 
     change = commands.add_parser('scale', help='write a model with one arc scaled')
     change.add_argument('--lib', required=True)

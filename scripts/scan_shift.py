@@ -3,7 +3,7 @@
 # scan_shift.py    Shift patterns through every scan chain of a netlist
 # ==============================================================================
 """Usage: scan_shift.py --netlist FILE --models FILE... --simulator CMD [--out DIR]
-                     [--swap-links FILE] [--extra CYCLES] [--timeout SECONDS]"""
+                     [--swap-links FILE] [--extra CYCLES] [--timeout SECONDS] [--gated]"""
 
 import argparse
 import os
@@ -24,6 +24,15 @@ PASS_CELLS = {
     "sg13g2_dlygate": ("A", "X", False),
     "sg13g2_inv": ("A", "Y", True),
 }
+
+# Two-input gates that pass a chain's bit while test_mode is 1, when their
+# other input is test_mode itself or a buffer of it: by inputs, output and
+# inversion. The scan outputs are gated so, outside test held low.
+GATE_CELLS = {
+    "sg13g2_nand2": (("A", "B"), "Y", True),
+    "sg13g2_and2": (("A", "B"), "X", False),
+}
+TEST_MODE = "test_mode"
 
 
 # ------------------------------------------------------------------------------
@@ -78,6 +87,31 @@ def pass_rule(cell_type):
     return None
 
 
+def gate_rule(cell_type):
+    for prefix, rule in GATE_CELLS.items():
+        if cell_type.startswith(prefix):
+            return rule
+    return None
+
+
+def from_test_mode(net, drivers, cells, aliases):
+    # True if the net is the test_mode port or follows it through buffers
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        if net == TEST_MODE or aliases.get(TEST_MODE) == net:
+            return True
+        if net not in drivers:
+            return False
+        name, pin = drivers[net]
+        cell_type, pins = cells[name]
+        rule = pass_rule(cell_type)
+        if rule is None or rule[2]:
+            return False
+        net = pins[rule[0]]
+    return False
+
+
 # ------------------------------------------------------------------------------
 # Chain trace
 # ------------------------------------------------------------------------------
@@ -96,6 +130,7 @@ def trace_chains(cells, aliases):
     for chain in range(CHAINS):
         net = aliases.get(f"scan_out[{chain}]", f"scan_out[{chain}]")
         order = []
+        gates = []
         inverted = False
         source = None
         seen = set()
@@ -115,6 +150,17 @@ def trace_chains(cells, aliases):
                 net = pins["SCD"]
                 continue
             rule = pass_rule(cell_type)
+            gate = gate_rule(cell_type)
+            if rule is None and gate is not None:
+                inputs, _, gate_inverts = gate
+                chain_inputs = [pin for pin in inputs if not from_test_mode(pins[pin], drivers, cells, aliases)]
+                if len(chain_inputs) != 1:
+                    errors.append(f"chain {chain}: {cell_type} {name} is not gated by test_mode")
+                    break
+                gates.append(f"{name} ({cell_type})")
+                net = pins[chain_inputs[0]]
+                inverted ^= gate_inverts
+                continue
             if rule is None:
                 errors.append(f"chain {chain}: passes through {cell_type} {name}")
                 break
@@ -127,7 +173,7 @@ def trace_chains(cells, aliases):
             if name in owner:
                 errors.append(f"chain {chain}: flop {name} is also on chain {owner[name]}")
             owner[name] = chain
-        chains.append({"flops": order, "inverted": inverted, "source": source})
+        chains.append({"flops": order, "inverted": inverted, "source": source, "gates": gates})
 
     missing = [name for name in flops if name not in owner]
     if missing:
@@ -239,6 +285,8 @@ def main():
     parser.add_argument("--swap-links", metavar="FILE", help="write a copy with two links swapped, and stop")
     parser.add_argument("--extra", type=int, default=96, help="pattern bits beyond the longest chain")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--gated", action="store_true",
+                        help="every chain must reach its scan output through a gate of test_mode")
     args = parser.parse_args()
 
     cells, aliases = read_netlist(args.netlist)
@@ -254,7 +302,10 @@ def main():
     print(f"netlist {args.netlist}: {len(flops)} scan flops")
     for chain, record in enumerate(chains):
         print(f"  chain {chain}  {len(record['flops']):5d} flops  from scan_in[{record['source']}]"
-              f"{'  inverted' if record['inverted'] else ''}")
+              f"{'  inverted' if record['inverted'] else ''}"
+              f"{'  gated by test_mode at ' + ', '.join(record['gates']) if record['gates'] else ''}")
+        if args.gated and not record["gates"]:
+            errors.append(f"chain {chain}: scan_out[{chain}] is not gated by test_mode")
     for error in errors:
         print(f"  error: {error}")
 

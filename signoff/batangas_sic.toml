@@ -6,10 +6,21 @@ include  = "signoff/batangas_sic.limits.toml"
 design   = "design.json"
 patience = 4
 
+# Release 1.2: the layout of release 1.1 (make layout, build/flow) with the
+# metal-only scan output fix (make scan-out-fix, build/scan_out/base)
+
 [files]
 synth = "build/flow/synth/batangas_sic.v"
-def   = "build/flow/final/batangas_sic.def"
-gds   = "build/flow/final/batangas_sic.gds"
+def   = "build/scan_out/base/final/batangas_sic.def"
+gds   = "build/scan_out/base/final/batangas_sic.gds"
+
+# Against release 1.1: the fix takes spare cells off their tie nets and
+# wires them in the metal layers alone
+
+[frozen]
+start  = "build/flow/final/batangas_sic.def"
+keep   = ["base_layers", "pins", "pin_order", "outline"]
+reason = "release 1.2 is a metal-only fix of release 1.1: the same cells in the same places, fill cells too, and the same pins and outline"
 
 # Hand-off views, committed and rebuilt by make handoff
 
@@ -66,9 +77,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # Scan
 
+# The scan outputs are each chain's end AND test_mode, so with test_mode low
+# they are 0 as in the RTL and are compared; only the scan inputs are new.
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*"]
 stage  = "layout"
 reason = "scan chains are stitched after the first global placement"
 

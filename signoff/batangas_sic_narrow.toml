@@ -7,18 +7,23 @@ name     = "batangas_sic_narrow"
 design   = "design.json"
 patience = 4
 
+# Release 1.2: the narrowed layout of release 1.1 (make narrow-layout,
+# build/narrow) with the metal-only scan output fix (make scan-out-fix,
+# build/scan_out/narrow)
+
 [files]
 synth = "build/flow/synth/batangas_sic.v"
-def   = "build/narrow/final/batangas_sic.def"
-gds   = "build/narrow/final/batangas_sic.gds"
+def   = "build/scan_out/narrow/final/batangas_sic.def"
+gds   = "build/scan_out/narrow/final/batangas_sic.gds"
 
-# Against the base
+# Against the narrowed release 1.1. The relation to the base, both fixed,
+# is judged by batangas_sic_narrow_base.toml, since a configuration holds
+# one [frozen].
 
 [frozen]
-start  = "build/flow/final/batangas_sic.def"
-keep   = ["logic", "pin_order", "pins"]
-except = ["det_*"]
-reason = "the detector port's pins stand on the east edge and move with it, at their base y and in their base order"
+start  = "build/narrow/final/batangas_sic.def"
+keep   = ["base_layers", "pins", "pin_order", "outline"]
+reason = "release 1.2 is a metal-only fix of release 1.1: the same cells in the same places, fill cells too, and the same pins and outline"
 
 # Outline: the base's width less a strip of 5%
 
@@ -81,9 +86,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # Scan
 
+# The scan outputs are each chain's end AND test_mode, so with test_mode low
+# they are 0 as in the RTL and are compared; only the scan inputs are new.
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*"]
 stage  = "layout"
 reason = "scan chains are stitched after the first global placement"
 

@@ -91,8 +91,11 @@ narrow-layout: $(NARROW_BUILD)/place.odb
 # Own checks
 #------------------------------------------------------------------------------
 
+# The own checks run on the narrowed layout with the scan output fix of
+# release 1.2 (eco/scan_out), and must reject release 1.1's scan outputs.
 NARROW_CHECKS = $(MAKE) --no-print-directory -f $(NARROW_ROOT)/scripts/checks.mk \
-    FLOW_BUILD=$(NARROW_BUILD) CHECK_BUILD=$(NARROW_ROOT)/build/checks_narrow
+    FLOW_BUILD=$(SCAN_FIX_NARROW) CHECK_BUILD=$(NARROW_ROOT)/build/checks_narrow \
+    SCAN_SHIFT_FLAGS=--gated UNGATED_ODB=$(NARROW_BUILD)/final/batangas_sic.odb
 
 NARROW_FLOORPLAN_CHECK = python3 $(NARROW_ROOT)/scripts/check_floorplan.py --stage placed \
     --base-def $(FLOW_BUILD)/place.def --base-pins $(FLOW_PINS) --pins $(NARROW_PINS)
@@ -100,8 +103,8 @@ NARROW_FLOORPLAN_CHECK = python3 $(NARROW_ROOT)/scripts/check_floorplan.py --sta
 .PHONY: narrow-own-checks narrow-floorplan-check narrow-floorplan-check-fails
 
 # The reset check's failing case reads only the RTL, so the base runs it.
-narrow-own-checks: narrow-floorplan-check narrow-floorplan-check-fails
-	$(NARROW_CHECKS) check-scan check-scan-fails check-xprop check-clocks check-idle-power \
+narrow-own-checks: narrow-floorplan-check narrow-floorplan-check-fails scan-out-fix-narrow
+	$(NARROW_CHECKS) check-scan check-scan-fails check-xprop check-scan-out-fails check-clocks check-idle-power \
 	    check-topmetal2 check-topmetal2-fails
 
 # Written here, since the stages' make takes the placed database as old.

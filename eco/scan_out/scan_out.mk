@@ -120,3 +120,23 @@ scan-out-fix-fails: scan-out-fix-base
 	grep '^SCAN OUT FIX FAIL' $(SCAN_FIX_BASE)/again/scan_out.log
 	test ! -e $(SCAN_FIX_BASE)/again/fixed.odb
 	@echo "PASS: the fix refuses a database whose spare cells are already wired"
+
+#------------------------------------------------------------------------------
+# Picture
+#------------------------------------------------------------------------------
+
+.PHONY: scan-out-pictures
+
+# The south of each fixed revision with the nets of the fix highlighted;
+# highlighting needs the viewer's window, drawn off screen.
+# $(1) fix build folder
+define scan_out_picture
+	QT_QPA_PLATFORM=offscreen SIC_DEF=$(1)/final/batangas_sic.def SIC_PICTURE=$(1)/fix.png \
+	    $(OPENROAD) -gui -no_splash $(SCAN_FIX_ROOT)/eco/scan_out/picture.tcl > $(1)/fix_picture.log 2>&1 \
+	    || { tail -5 $(1)/fix_picture.log; exit 1; }
+	grep '^Highlighted nets: 33$$' $(1)/fix_picture.log
+endef
+
+scan-out-pictures: scan-out-fix
+	$(call scan_out_picture,$(SCAN_FIX_BASE))
+	$(call scan_out_picture,$(SCAN_FIX_NARROW))

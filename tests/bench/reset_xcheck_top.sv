@@ -101,6 +101,16 @@ module reset_xcheck_top;
     end
   endtask
 
+  // Known and 0
+  task automatic expect_low(input string name, input logic [63:0] value, input int cycle);
+    if (value !== '0) begin
+      unknown++;
+      unknown_by_name[name]++;
+      if (unknown_by_name[name] == 1)
+        $display("XCHECK cycle %0d: %s is %0b, expected 0", cycle, name, value);
+    end
+  endtask
+
   initial begin
     repeat (RESET_CYCLES) @(posedge clk);
     #(CLK_PERIOD * 0.3);
@@ -110,8 +120,8 @@ module reset_xcheck_top;
     presetn = 1'b1;
 
     repeat (SETTLE_CYCLES) @(posedge pclk);
-    // scan_out is a test port, not a control output: each chain ends on
-    // whatever flop stitching put last, which may hold datapath state
+    // Outside test every scan output is held low, in the RTL and in the
+    // layout, whose scan outputs are each chain's end AND test_mode
     for (int cycle = 0; cycle < CHECKED_CYCLES; cycle++) begin
       @(negedge clk);
       expect_known("desc_ready", 64'(desc_ready), cycle);
@@ -121,14 +131,15 @@ module reset_xcheck_top;
       expect_known("done_valid", 64'(done_valid), cycle);
       expect_known("pready", 64'(pready), cycle);
       expect_known("pslverr", 64'(pslverr), cycle);
+      expect_low("scan_out", 64'(scan_out), cycle);
     end
 
     if (unknown == 0) begin
-      $display("XCHECK PASS: control outputs known for %0d cycles after reset", CHECKED_CYCLES);
+      $display("XCHECK PASS: control outputs known and scan outputs 0 for %0d cycles after reset", CHECKED_CYCLES);
     end else begin
       foreach (unknown_by_name[name])
         $display("XCHECK %s unknown in %0d of %0d cycles", name, unknown_by_name[name], CHECKED_CYCLES);
-      $display("XCHECK FAIL: %0d unknown control output samples", unknown);
+      $display("XCHECK FAIL: %0d samples of unknown control outputs or scan outputs not 0", unknown);
       $error("control output unknown after reset");
     end
     $finish;
