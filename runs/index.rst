@@ -38,6 +38,8 @@ Area is the synthesized standard-cell area without the 1.294 mm2 of macros.
    14    release 1.1, narrowed   GDS           +0.377       0            +0.065       -         1 TM2.c    0.984
    15    release 1.1, base       GDS           +0.477       0            +0.064       -         0, dens. 1 0.984
    15    release 1.1, narrowed   GDS           +0.377       0            +0.065       -         0, dens. 1 0.984
+   16    scan output fix, base   GDS           +0.477       0            +0.061       10 red.   0 extra    0.984
+   16    scan output fix, narr.  GDS           +0.377       0            +0.065       4 red.    0 extra    0.984
    ===== ======================= ============= ============ ============ ============ ========= ========== ===========
 
 Hold in run 03 is the worst at either corner with ideal clocks and no hold
@@ -53,4 +55,6 @@ the fill out. With the fill tied to ground, run 11 gave +0.120 and
 of the whole deck with its extra and density rules, and TM2.c is the kit's
 TopMetal2 density rule, which only the chip can meet. In run 15 the release
 runs hold the main rules (0 markers) and the density configuration the
-density rules (1 marker, TM2.c).
+density rules (1 marker, TM2.c). Run 16 gives the record runs of the
+metal-only fix of release 1.2, with the overflow of its incremental global
+route and the DRC count of the main and extra rules.
