@@ -54,6 +54,15 @@ sdc  = ["constraints/shift.sdc"]
 name = "capture"
 sdc  = ["constraints/capture.sdc"]
 
+# Scan outputs in func mode. The early run judges the flow's placement,
+# which is release 1.1's netlist: there each scan output follows its chain's
+# end, and the SDC gives it 2 ns of its clock. In the fixed layouts of
+# release 1.2 the scan outputs are constant in func mode and have no path.
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 2.0]
+
 # Decks
 # The kit's main rules run in every run, and the extra rules in every run but
 # a release, which leaves them out above 10,000 cells (they take over an hour
