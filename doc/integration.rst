@@ -17,9 +17,11 @@ are given in the Batangas-SIC Interface and the design in the Batangas-SIC
 Specification.
 
 The block is delivered in two revisions, both built from the RTL frozen at
-commit 9dbbdf4 and held to the same sign-off limits. This is release 1.1,
-whose layouts hold spare cells and fill (section 2). The base revision is
-the layout of run 13. The narrowed revision gives
+commit 9dbbdf4 and held to the same sign-off limits. This is release 1.2:
+the layouts of release 1.1, which hold spare cells and fill (section 2),
+with a metal-only fix that holds every scan output at 0 outside test
+(section 7.3). The base revision is the layout of run 16. The narrowed
+revision gives
 up a strip of 5% of the width on the east edge to the detector slice of the
 next stepping. It keeps the netlist logic, macro places and west, north and
 south pins of the base, and is to differ from it only in buffering and
@@ -30,10 +32,13 @@ deck's extra rules included, except the kit's density rule on TopMetal2
 configurations run the deck's main rules, and the density rules run in a
 configuration of their own on the same filled GDS (section 2.4).
 
-Base figures below come from run 13 (build folder ``build/flow``) unless
-another source is named. Narrowed figures come from the narrowed build
-(``build/narrow``), its own checks (``build/checks_narrow``) and its whole
-sign-off (``build/signoff/batangas_sic_narrow``). Coordinates are in
+Base figures below come from run 13 (build folder ``build/flow``), on the
+release 1.1 layout, unless another source is named; the fix of release 1.2
+changed none of them beyond what run 16 lists (section 8). Narrowed figures
+come from the narrowed build (``build/narrow``), its own checks
+(``build/checks_narrow``) and its whole sign-off
+(``build/signoff/batangas_sic_narrow``). The fixed layouts are in
+``build/scan_out/base`` and ``build/scan_out/narrow``. Coordinates are in
 micrometres, with x to the east and y to the north from the lower left
 corner of the die.
 
@@ -161,9 +166,9 @@ except TM2.c, which wants at least 25% TopMetal2 over the block: TopMetal2
 is the chip's, the block leaves it empty, and TM2.c stays open as a fault of
 the sign-off command (``tool:``) that the chip's own TopMetal2 fill over the
 block must meet. The table gives each layer's global density on the filled
-GDS from the density configuration (run 15).
+GDS of release 1.2 from the density configuration (run 17).
 
-.. table:: Global density of the filled GDS, density configuration (run 15)
+.. table:: Global density of the filled GDS, density configuration (run 17)
 
    ========== ============ ============ ============ ============
    Layer      Kit's range  Base         Narrowed     Rule
@@ -171,16 +176,17 @@ GDS from the density configuration (run 15).
    Activ      35 to 55%    39.20%       39.81%       pass
    GatPoly    15% or more  20.54%       19.79%       pass
    Metal1     35 to 60%    37.91%       38.99%       pass
-   Metal2     35 to 60%    38.82%       37.23%       pass
-   Metal3     35 to 60%    36.57%       35.59%       pass
-   Metal4     35 to 60%    46.72%       45.28%       pass
-   Metal5     35 to 60%    51.42%       50.21%       pass
+   Metal2     35 to 60%    38.82%       37.22%       pass
+   Metal3     35 to 60%    36.57%       35.64%       pass
+   Metal4     35 to 60%    46.65%       45.21%       pass
+   Metal5     35 to 60%    51.41%       50.18%       pass
    TopMetal1  25 to 70%    48.99%       48.99%       pass
    TopMetal2  25 to 70%    0.00%        0.00%        TM2.c, open
    ========== ============ ============ ============ ============
 
-Metal3 has the thinnest margin, 0.59 points in the narrowed revision. The
-deck's windowed density rules pass on every layer as well.
+Metal3 has the thinnest margin, 0.64 points in the narrowed revision. The
+fix of release 1.2 moved no layer by more than 0.07 points from release 1.1
+(run 15). The deck's windowed density rules pass on every layer as well.
 
 The extraction of the flow and the SPEF of the hand-off leave the fill out.
 With every fill shape tied to ``VSS``, which couples more than floating
@@ -438,16 +444,16 @@ The table gives the budgets in func mode.
    APB          paddr, psel, penable, pwrite,      west  pclk  8.0 / 0        8.0 / 0
                 pwdata, prdata, pready, pslverr
    Test         scan_en, test_mode                 south clk   held low       none
-   Scan         scan_in[6:0], scan_out[6:0]        south clk   held low       hold only
-   Scan         scan_in[7], scan_out[7]            south pclk  held low       hold only
+   Scan         scan_in[6:0], scan_out[6:0]        south clk   held low       held at 0
+   Scan         scan_in[7], scan_out[7]            south pclk  held low       held at 0
    Reset        rst_n, presetn                     south clk,  asynchronous   none
                                                    west  pclk
    ============ ================================== ===== ===== ============== ==============
 
 In the shift and capture modes each port has 8.0 ns of the 40 ns period as
 input or output budget against its clock, with minimum delays of zero.
-``scan_out`` setup is not timed in func mode, because nothing observes it
-there. All port paths met their budgets in all modes and corners in run 13.
+In func mode ``test_mode`` is 0, so every ``scan_out`` is held at 0 and has
+no timed path there. All port paths met their budgets in all modes and corners in run 13.
 The worst at slow in func mode was the output ``done_slot[1]``, with
 +1.277 ns of slack. The worst port path of the narrowed revision is the
 output ``done_slot[5]``, with +0.640 ns.
@@ -534,12 +540,48 @@ The floorplan check prints these lengths for the placed base
 and printed the same for the narrowed placement, which takes its chains from
 the base unchanged.
 
-``scan_out[6:0]`` stay unknown after reset in a four-state simulation,
-because each ``clk`` chain ends on a flip-flop without a reset.
-``scan_out[7]`` is known. Outside test the scan outputs follow the last
-flip-flop of each chain and toggle, so the chip should ignore them there,
-and a four-state chip simulation should expect ``scan_out[6:0]`` to be
-unknown.
+Each scan output is its chain's end AND ``test_mode``, through a NAND2 and
+an inverter ahead of the port's output buffer, so the scan outputs do this
+in each mode:
+
+.. table:: Scan outputs by mode
+
+   ======= ========= ========================================================
+   Mode    test_mode ``scan_out[n]``
+   ======= ========= ========================================================
+   func    0         0, from reset on, in four-state simulation too
+   shift   1         the last bit of chain ``n``, 8.0 ns output budget
+   capture 1         the last flip-flop of chain ``n``
+   ======= ========= ========================================================
+
+Release 1.2 built the gates from 17 spare cells of the ``lane1`` group in
+the metal layers alone (runs 16 and 17). In release 1.1 the scan outputs
+followed the chain ends in every mode, and ``scan_out[6:0]`` were unknown
+after reset in four states. ``test_mode`` reaches the scan outputs
+combinationally, so the timing models hold arcs from ``test_mode`` to
+``scan_out`` (section 9.1). The chains, their order and lengths are those of
+release 1.1: the gates lengthen no chain, and the scan check shifts through
+them in both revisions.
+
+7.4 Spare cells
+---------------
+
+Each revision holds nine groups of 84 spare cells with their tie cells, at
+the places given in section 2.3 (Batangas-SIC Specification, section 8.5).
+Release 1.2 used 17 of them, the same by name in both revisions.
+
+.. table:: Spare cells used by release 1.2 and left
+
+   ============ ========================================================== ===================================
+   Group        Used                                                       Left
+   ============ ========================================================== ===================================
+   lane1        nand2 0, 2, 4, 6, 8, 10, 12, 13; inv 0, 2, 4, 6, 8, 10,    inv 8, nand2 8, nor2 16, buf 11,
+                12, 13; buf 0                                              mux2 12, dff 12
+   other eight  none                                                       84 each: inv 16, nand2 16, nor2 16,
+                                                                           buf 12, mux2 12, dff 12
+   ============ ========================================================== ===================================
+
+739 of the 756 spare cells are left for a later fix.
 
 8 Choosing a Revision
 =====================
@@ -561,23 +603,26 @@ tree, timing repair and routing then run again, with buffering and sizing as
 the only changes allowed to the netlist. The sign-off command's frozen check
 compares the narrowed layout with the base and requires the same logic, pin
 order and pins, the detector pins excepted. It passed on all four items
-(run 13), with 3,677 cells added, 3,692 removed and 3,030 resized, all
-buffers, inverter pairs and sizes. The spare cells are the same in both.
+(run 13 for release 1.1, run 17 for release 1.2), with 3,677 cells added,
+3,692 removed and 3,030 resized, all buffers, inverter pairs and sizes. The
+spare cells are the same in both, and release 1.2 took the same 17 of them
+in both.
 
-The table compares the main figures of the two revisions.
+The table compares the main figures of the two revisions of release 1.2,
+from the release runs of run 17 unless another run is named.
 
 .. table:: Figures of the two revisions
 
    ================================== ====================== ======================
-   Figure                             Base (run 13)          Narrowed
+   Figure                             Base                   Narrowed
    ================================== ====================== ======================
    Placed cells                       82,936                 82,913
    Setup slack, slow                  +0.477 ns              +0.377 ns
-   Hold slack, fast                   +0.064 ns              +0.065 ns
-   Wire length                        5.62 m                 5.68 m
-   DRC markers, main rules (run 15)   0                      0
-   DRC markers, whole deck (run 13)   1 (TM2.c)              1 (TM2.c)
-   Density rules broken (run 15)      1 (TM2.c)              1 (TM2.c)
+   Hold slack, fast                   +0.061 ns              +0.065 ns
+   Wire length                        5.63 m                 5.68 m
+   DRC markers, main rules            0                      0
+   DRC markers, extra rules (run 16)  0                      0
+   Density rules broken               1 (TM2.c)              1 (TM2.c)
    ================================== ====================== ======================
 
 9 Hand-off Views
@@ -679,7 +724,10 @@ period arcs are derated as written. The clock-to-output arcs and the clock
 tree path arcs are written nominal and are then scaled, the late arcs by
 1.05 and the early arcs (those with an ``sdf_cond``) by 0.95, which is
 exact because one derate holds for cells and nets on clock and data. Output
-transitions are not derated. The models have no combinational arc.
+transitions are not derated. From release 1.2 on, each model has one
+combinational arc pair, early and late, from ``test_mode`` to each scan
+output. ``test_mode`` is constant in every mode, so no timed path runs
+through them, and the chip should hold it static as section 7.2 says.
 
 The chip must apply no derate of its own to the block's arcs. In OpenSTA
 this is ``set_timing_derate -early 1.0`` and ``set_timing_derate -late
@@ -689,8 +737,10 @@ chip's own derates apply to its nets up to the block's pins as usual.
 ``make handoff`` compares the models with the block timed with its derates
 at each corner, on 216 port arcs of each revision: setup and hold from six
 inputs, and the early and late clock-to-output of three outputs, at two
-clock slews. Every arc agreed within 2.7 ps in the base and 4.4 ps in the
-narrowed revision, against a bound of 20 ps or 1%. The results are in
+clock slews. Every arc agreed within 2.7 ps in the base and 4.4 ps in
+the narrowed revision, against a bound of 20 ps or 1% (release 1.2, run
+16). The arcs from ``test_mode`` are listed as not compared, and any other
+combinational arc fails the check. The results are in
 ``liberty_check.txt`` in each hand-off folder. ``make handoff-check-fails``
 shows that a setup arc 5% long fails, and so do the models as written, with
 nominal clock-to-output arcs.
@@ -706,12 +756,14 @@ The following were not checked, or were checked only in part.
   fill over the block. It stands open in ``signoff/pending`` under the
   density configuration, which runs the density rules on the filled GDS of
   both revisions and in which every other density rule passes (section
-  2.4, run 15). The IHP deck's main and extra rules give no marker in
-  either revision (run 13).
+  2.4, runs 15 and 17). The IHP deck's main and extra rules give no
+  marker in either revision (run 13 for release 1.1, run 16 for
+  release 1.2).
 * The release bars of the sign-off command leave the deck's extra rules
-  out above 10,000 cells, so the release runs (run 15) hold only the main
-  rules; the density rules run beside them in the density configuration.
-  The extra rules ran in the record runs of run 13.
+  out above 10,000 cells, so the release runs (runs 15 and 17) hold only
+  the main rules; the density rules run beside them in the density
+  configuration. The extra rules ran in the record runs of runs 13 and
+  16.
 * The SPEF and the sign-off timing leave the fill out. Its effect on
   timing was bounded with the fill tied to ground (section 2.4, run 12).
 * The SRAMs are black boxes in DRC and LVS, and their views are those of
@@ -727,16 +779,17 @@ The following were not checked, or were checked only in part.
   their capacitance by 1.12 and 0.88.
 * The power activity comes from a simulation without cell delays, so
   glitch power is left out.
-* ``scan_out[6:0]`` are unknown after reset in four-state simulation
-  (section 7.3).
 * The SDC written with the layout, from which the timing models are made,
   is in flow mode, with ``scan_en`` and ``test_mode`` free (section 9.4).
 * The model check times 216 arcs of each revision and not every port.
-  The scaled clock tree path arcs are not compared with the block.
+  The scaled clock tree path arcs and the arcs from ``test_mode`` to the
+  scan outputs are not compared with the block.
 * The netlist was proved equal to the RTL only with ``scan_en`` and
-  ``test_mode`` low and without ``scan_out``, and some compare points rest
-  on 20,000 random cycles rather than proof (488 of 28,898 in each
-  revision, run 13).
+  ``test_mode`` low, the scan outputs included since release 1.2, and some
+  compare points rest on 20,000 random cycles rather than proof (488 of
+  28,906 in each revision's release run, run 17, and 615 in the record
+  runs of run 16). Shift and capture are tested by the
+  scan check, which shifts every chain through the gated scan outputs.
 * The crossing check is structural. Gray coding, pulse widths and data
   stability are left to the bench, and the ``rst_n`` crossings of the test
   modes are listed with a reason and not verified.
