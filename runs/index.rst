@@ -40,6 +40,8 @@ Area is the synthesized standard-cell area without the 1.294 mm2 of macros.
    15    release 1.1, narrowed   GDS           +0.377       0            +0.065       -         0, dens. 1 0.984
    16    scan output fix, base   GDS           +0.477       0            +0.061       10 red.   0 extra    0.984
    16    scan output fix, narr.  GDS           +0.377       0            +0.065       4 red.    0 extra    0.984
+   17    release 1.2, base       GDS           +0.477       0            +0.061       -         0, dens. 1 0.984
+   17    release 1.2, narrowed   GDS           +0.377       0            +0.065       -         0, dens. 1 0.984
    ===== ======================= ============= ============ ============ ============ ========= ========== ===========
 
 Hold in run 03 is the worst at either corner with ideal clocks and no hold
@@ -57,4 +59,5 @@ TopMetal2 density rule, which only the chip can meet. In run 15 the release
 runs hold the main rules (0 markers) and the density configuration the
 density rules (1 marker, TM2.c). Run 16 gives the record runs of the
 metal-only fix of release 1.2, with the overflow of its incremental global
-route and the DRC count of the main and extra rules.
+route and the DRC count of the main and extra rules, and run 17 the
+release runs of release 1.2, counted as in run 15.
