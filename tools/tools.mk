@@ -40,6 +40,10 @@ LAYOUT_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS) SIC_CTS_TOOL_ARGS
 # for each unit, beside the root.
 CTS_TOOL_ARGS = -max_skew 0.3 -no_gate_clones
 
+# The 133 MHz grade's designed DOUT skew takes about 0.2 ns of the 0.6 ns
+# limit, so its tree builder gets half the bound inside a subtree.
+GRADE_CTS_TOOL_ARGS = -max_skew 0.15 -no_gate_clones
+
 # $(1) script; variables pass through the environment.
 layout_script = $(LAYPNR) -threads $(TOOL_THREADS) -no_splash -exit $(1)
 
