@@ -20,6 +20,10 @@ if {$test_mode_on} {
     set core_period 8.333
     set apb_period  20.0
 }
+# The 133 MHz speed grade sets sic_core_period to 7.5 before this file.
+if {!$test_mode_on && [info exists sic_core_period]} {
+    set core_period $sic_core_period
+}
 
 create_clock -name clk  -period $core_period [get_ports clk]
 create_clock -name pclk -period $apb_period  [get_ports pclk]

@@ -248,6 +248,19 @@ foreach class [lsort [dict keys $sram_pins]] {
 }
 
 #------------------------------------------------------------------------------
+# Worst endpoints
+#------------------------------------------------------------------------------
+
+foreach {check corner count} {max slow 30 min fast 10} {
+    puts "\nWorst [expr {$check eq "max" ? "setup" : "hold"}] endpoints, $corner corner"
+    foreach path [find_timing_paths -path_delay $check -corner $corner -group_path_count $count \
+                      -endpoint_path_count 1 -sort_by_slack] {
+        puts [format "  %8.3f  %s -> %s" [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+}
+
+#------------------------------------------------------------------------------
 # Summary
 #------------------------------------------------------------------------------
 

@@ -7,8 +7,14 @@ include $(FLOW_ROOT)/tools/tools.mk
 
 FLOW_BUILD   ?= $(FLOW_ROOT)/build/flow
 FLOW_FILES   ?= $(FLOW_ROOT)/rtl/files.f
-FLOW_SDC      = $(FLOW_ROOT)/constraints/flow.sdc
-FLOW_CONFIG   = $(FLOW_ROOT)/flow/config.mk
+# The mode constraints: flow.sdc and the others, or the 133 MHz grade's
+# flow_133.sdc and the others with a suffix of _133.
+FLOW_SDC_SUFFIX ?=
+FLOW_MODES     = flow func shift capture
+FLOW_SDC       = $(FLOW_ROOT)/constraints/flow$(FLOW_SDC_SUFFIX).sdc
+FLOW_SDC_FILES = $(sort $(FLOW_ROOT)/constraints/batangas_sic.sdc \
+    $(foreach mode,$(FLOW_MODES),$(FLOW_ROOT)/constraints/$(mode)$(FLOW_SDC_SUFFIX).sdc))
+FLOW_CONFIG  ?= $(FLOW_ROOT)/flow/config.mk
 FLOW_NETLIST  = $(FLOW_BUILD)/synth/batangas_sic.v
 FLOW_PINS     = $(FLOW_BUILD)/batangas_sic.pins.tcl
 FINAL_DIR     = $(FLOW_BUILD)/final
@@ -30,17 +36,19 @@ FLOW_RTL = $(foreach file,$(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(FLOW_FILES) 
     $(if $(filter /%,$(file)),$(file),$(FLOW_ROOT)/$(file)))
 
 SYNTH_INPUTS = $(FLOW_FILES) $(FLOW_RTL) $(FLOW_ROOT)/tools/synth.tcl \
-    $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
+    $(FLOW_SDC_FILES)
 LAYOUT_SCRIPTS = floorplan pins scan_replace tracks layers pdn scan_stitch spare_cells place_hook
+# Settings and hooks that a build of its own adds to every stage
+FLOW_EXTRA_INPUTS ?=
 LAYOUT_INPUTS = $(FLOW_CONFIG) $(foreach name,$(LAYOUT_SCRIPTS),$(FLOW_ROOT)/flow/$(name).tcl) \
-    $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
+    $(FLOW_SDC_FILES) $(FLOW_EXTRA_INPUTS)
 CTS_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/clock_tree.tcl $(FLOW_ROOT)/flow/cts_repair.tcl \
-    $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
-GROUTE_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/layers.tcl $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
-ROUTE_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/route_antennas.tcl
+    $(FLOW_SDC_FILES) $(FLOW_EXTRA_INPUTS)
+GROUTE_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/layers.tcl $(FLOW_SDC_FILES) $(FLOW_EXTRA_INPUTS)
+ROUTE_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/route_antennas.tcl $(FLOW_EXTRA_INPUTS)
 FINAL_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/fill_rules.py $(FLOW_ROOT)/flow/device_fill.py \
     $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/final_timing.tcl \
-    $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
+    $(FLOW_SDC_FILES) $(FLOW_EXTRA_INPUTS)
 VIEWS_INPUTS = $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/abstract.tcl $(FLOW_ROOT)/scripts/liberty_derate.py
 
 .PHONY: synth floorplan place place-report cts groute route final fill-timing views layout route-report final-report \
@@ -93,7 +101,7 @@ synth: $(FLOW_NETLIST)
 $(FLOW_NETLIST): $(FLOW_BUILD)/synth.hash
 	rm -rf $(FLOW_BUILD)/synth
 	mkdir -p $(FLOW_BUILD)/synth
-	cd $(FLOW_ROOT) && $(call synth_command,$(FLOW_BUILD)/synth,$(FLOW_FILES),constraints/flow.sdc) \
+	cd $(FLOW_ROOT) && $(call synth_command,$(FLOW_BUILD)/synth,$(FLOW_FILES),$(FLOW_SDC)) \
 	    > $(FLOW_BUILD)/synth/synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/synth/synth.log; exit 1; }
 	grep -v '^safe|' $(FLOW_BUILD)/synth/synth.log | tail -8
 
@@ -144,7 +152,7 @@ early-def: $(FLOW_BUILD)/global_place.def
 
 # Placed timing in func mode at both corners, with ideal clocks.
 place-report: $(FLOW_BUILD)/place.odb
-	SIC_ODB=$< SIC_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+	SIC_ODB=$< SIC_SDC=$(FLOW_ROOT)/constraints/func$(FLOW_SDC_SUFFIX).sdc \
 	    $(call layout_script,$(FLOW_ROOT)/flow/timing_report.tcl) > $(FLOW_BUILD)/place_timing.log 2>&1
 	sed -n '/setup WNS/,$$p' $(FLOW_BUILD)/place_timing.log
 
@@ -169,16 +177,16 @@ $(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/groute.hash
 # Clock tree and timing in func mode at both corners, after the tree and
 # after global route.
 route-report: $(FLOW_BUILD)/groute.odb
-	SIC_ODB=$(FLOW_BUILD)/cts.odb SIC_SDC=$(FLOW_ROOT)/constraints/func.sdc SIC_PARASITICS=placement \
+	SIC_ODB=$(FLOW_BUILD)/cts.odb SIC_SDC=$(FLOW_ROOT)/constraints/func$(FLOW_SDC_SUFFIX).sdc SIC_PARASITICS=placement \
 	    $(call layout_script,$(FLOW_ROOT)/flow/clock_report.tcl) > $(FLOW_BUILD)/cts_timing.log 2>&1
-	SIC_ODB=$(FLOW_BUILD)/groute.odb SIC_SDC=$(FLOW_ROOT)/constraints/func.sdc SIC_PARASITICS=global_routing \
+	SIC_ODB=$(FLOW_BUILD)/groute.odb SIC_SDC=$(FLOW_ROOT)/constraints/func$(FLOW_SDC_SUFFIX).sdc SIC_PARASITICS=global_routing \
 	    $(call layout_script,$(FLOW_ROOT)/flow/clock_report.tcl) > $(FLOW_BUILD)/groute_timing.log 2>&1
 	grep -h -e ' clk latency ' -e ' setup WNS ' $(FLOW_BUILD)/cts_timing.log $(FLOW_BUILD)/groute_timing.log
 
 # The same report on the routed layout with its extracted SPEF: the clock
 # tree, hold into every SRAM input class beside the setup slack, and timing.
 final-report: $(FINAL_DIR)/batangas_sic.odb
-	SIC_ODB=$(FINAL_DIR)/batangas_sic.odb SIC_SDC=$(FLOW_ROOT)/constraints/func.sdc SIC_PARASITICS=extracted \
+	SIC_ODB=$(FINAL_DIR)/batangas_sic.odb SIC_SDC=$(FLOW_ROOT)/constraints/func$(FLOW_SDC_SUFFIX).sdc SIC_PARASITICS=extracted \
 	    SIC_SPEF_SLOW=$(FINAL_DIR)/batangas_sic_slow.spef SIC_SPEF_FAST=$(FINAL_DIR)/batangas_sic_fast.spef \
 	    $(call layout_script,$(FLOW_ROOT)/flow/clock_report.tcl) > $(FINAL_DIR)/final_timing.log 2>&1
 	sed -n '/^SRAM inputs/,$$p' $(FINAL_DIR)/final_timing.log
@@ -221,7 +229,7 @@ define final_outputs
 	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 0.88 PF/' $(2)/batangas_sic_typ.spef > $(2)/batangas_sic_fast.spef
 	for mode in $(FINAL_MODES); do for corner in $(FINAL_CORNERS); do \
 	    SIC_ODB=$(1)/6_final.odb SIC_SPEF=$(2)/batangas_sic_$$corner.spef SIC_CORNER=$$corner \
-	    SIC_SDC=$(FLOW_ROOT)/constraints/$$mode.sdc \
+	    SIC_SDC=$(FLOW_ROOT)/constraints/$$mode$(FLOW_SDC_SUFFIX).sdc \
 	        $(call layout_script,$(FLOW_ROOT)/flow/final_timing.tcl) > $(2)/timing_$${mode}_$$corner.log 2>&1 \
 	        || { tail -20 $(2)/timing_$${mode}_$$corner.log; exit 1; }; \
 	done; done
@@ -266,7 +274,7 @@ fill-timing: $(FINAL_DIR)/batangas_sic.odb
 	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 0.88 PF/' $(FILL_TIMING_DIR)/batangas_sic_typ.spef > $(FILL_TIMING_DIR)/batangas_sic_fast.spef
 	for corner in $(FINAL_CORNERS); do \
 	    SIC_ODB=$< SIC_SPEF=$(FILL_TIMING_DIR)/batangas_sic_$$corner.spef SIC_CORNER=$$corner \
-	    SIC_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+	    SIC_SDC=$(FLOW_ROOT)/constraints/func$(FLOW_SDC_SUFFIX).sdc \
 	        $(call layout_script,$(FLOW_ROOT)/flow/final_timing.tcl) > $(FILL_TIMING_DIR)/timing_func_$$corner.log 2>&1 \
 	        || { tail -20 $(FILL_TIMING_DIR)/timing_func_$$corner.log; exit 1; }; \
 	done

@@ -13,7 +13,7 @@ NARROW_WORK     = $(NARROW_BUILD)/orfs
 NARROW_RESULTS  = $(NARROW_WORK)/results/ihp-sg13g2/batangas_sic/base
 NARROW_PINS     = $(NARROW_BUILD)/batangas_sic.pins.tcl
 NARROW_INPUTS   = $(NARROW_ROOT)/eco/narrow/outline.tcl $(NARROW_ROOT)/flow/pdn.tcl \
-    $(NARROW_ROOT)/flow/tracks.tcl $(FLOW_CONFIG) $(wildcard $(NARROW_ROOT)/constraints/*.sdc)
+    $(NARROW_ROOT)/flow/tracks.tcl $(FLOW_CONFIG) $(FLOW_SDC_FILES)
 
 NARROW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(NARROW_WORK) \
