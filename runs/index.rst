@@ -42,6 +42,7 @@ Area is the synthesized standard-cell area without the 1.294 mm2 of macros.
    16    scan output fix, narr.  GDS           +0.377       0            +0.065       4 red.    0 extra    0.984
    17    release 1.2, base       GDS           +0.477       0            +0.061       -         0, dens. 1 0.984
    17    release 1.2, narrowed   GDS           +0.377       0            +0.065       -         0, dens. 1 0.984
+   18    1.2 base at 7.5 ns      GDS           -0.358       -26.242      +0.064       -         -          0.984
    ===== ======================= ============= ============ ============ ============ ========= ========== ===========
 
 Hold in run 03 is the worst at either corner with ideal clocks and no hold
@@ -61,3 +62,5 @@ density rules (1 marker, TM2.c). Run 16 gives the record runs of the
 metal-only fix of release 1.2, with the overflow of its incremental global
 route and the DRC count of the main and extra rules, and run 17 the
 release runs of release 1.2, counted as in run 15.
+Run 18 times release 1.2's base layout, unchanged, at the 133 MHz grade's
+7.5 ns clock with the flow's own timing, as the grade's starting point.
