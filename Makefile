@@ -7,6 +7,8 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(ROOT)/flow/flow.mk
 include $(ROOT)/eco/narrow/narrow.mk
 include $(ROOT)/eco/scan_out/scan_out.mk
+include $(ROOT)/flow/grade_133/grade.mk
+include $(ROOT)/flow/timing_classes.mk
 include $(ROOT)/flow/handoff.mk
 include $(ROOT)/scripts/checks.mk
 -include $(ROOT)/models/model.mk
