@@ -107,3 +107,28 @@ simulation, and release 1.2 fixes it in the metal layers.
           scan output follows its chain's last flip-flop            (section 8.5); the sign-off compares the scan outputs    1.1; the scan flush passes through the
           and toggles, while the RTL drives 0                       with the RTL                                             gates; frozen ``base_layers`` passes
    ====== ================================================ ======== ======================================================== ==========================================
+
+6 Speed Grade of 133 MHz
+========================
+
+The plan of the 133 MHz grade (specification section 13) was reviewed
+once, against the requirements, the locked limits and the records of the
+released layouts. Its findings and their tests follow.
+
+.. table:: Findings on the speed grade
+
+   ====== ================================================ ======== ======================================================== ==========================================
+   Item   Finding                                          Severity Fix                                                      Test or run
+   ====== ================================================ ======== ======================================================== ==========================================
+   SG-1   A designed skew of 0.20 to 0.25 ns on the SRAM   high     The skew is built on each bank's DOUT leaves alone,      own clock check at slow and fast, both
+          read path does not fit the 0.6 ns skew limit              sized from the read slack; the SRAM clock pins stay;     skew figures (run 20); read slack per
+          on the released trees, and the tree's padding             padding aims at the other sinks; each DOUT register      bank (runs 19 and 20)
+          would pull other branches to the delayed sinks            stands at its pin, so 0.16 to 0.19 ns suffice
+   SG-2   S1's real endpoint is the SRAM address, with     high     S1 judged at A_ADDR; the SRAM clock pin does not move;   setup at slow and hold at fast on every
+          about 0.05 ns at 7.5 ns, and hold delay on the            the tree's repair reports every bank's pins before and   SRAM input per bank, before and after
+          address pins may sit on the select path                   after its hold buffers (+0.91 ns at A_ADDR after         the repair (run 19), own check (run 20)
+                                                                    routing)
+   SG-3   The fill is not in the extraction and cost the   medium   The grade's filled layout is timed with the fill tied    own check at slow and fast, seen to fail
+          released base 0.15 ns of setup, the grade's               to ground at 7.5 ns, setup and hold at least 0           on release 1.2 at 7.5 ns (runs 18 to 20)
+          whole margin
+   ====== ================================================ ======== ======================================================== ==========================================

@@ -295,7 +295,8 @@ The arbiter follows these rules on every bank in every cycle.
    ======= ========= ======= ========== ==========================
 
 Uncertainty is 250 ps for setup and 50 ps for hold on both clocks in every
-mode, with 5% OCV.
+mode, with 5% OCV. The 133 MHz grade (section 13) runs ``clk`` at 7.5 ns in
+func mode.
 
 Each of the three reset synchronizers has a test bypass, a multiplexer on
 ``test_mode`` between the raw reset and the synchronized one. Synthesis
@@ -623,3 +624,76 @@ utilization and 1.6 : 1 give the outline of section 8.1: a die of
 freeze as a goal on the die area of at most 4,987,000 um2. From here on an
 RTL or constraint change needs a reason from a report, a review or a
 failing test, named in its commit and in its run record.
+
+13 Speed Grade of 133 MHz
+=========================
+
+The 133 MHz grade is the base revision built for a core clock of 7.5 ns at
+the slow corner, from the frozen RTL, for a fourth cancellation pass: an
+advance of 2,048 samples at 3.84 MS/s then holds 71,111 cycles. It is a
+drop-in part for the chip, with the base revision's outline, ports, pins
+and pin order, and every other target is that of the 120 MHz revisions.
+The narrowed revision stays at 120 MHz.
+
+.. table:: What the grade changes
+
+   ======================== ==================================================================
+   Item                     Grade
+   ======================== ==================================================================
+   Core clock               ``clk`` 7.5 ns in func mode; ``pclk`` 20 ns, shift and capture
+                            40 ns, uncertainty and derates as in section 7
+   Port budgets             the absolute budgets of section 7, so the block keeps 0.833 ns
+                            less of each port path
+   Synthesis and layout     a new synthesis at 7.5 ns, timing-driven placement, the
+                            base's floorplan, grid, tree and repair in the base outline
+   SRAM views               the kit's own Liberty of both SRAMs in the layout
+   DOUT registers           each placed at its own pin, outside the macro's halo
+   Designed skew            each bank's DOUT registers on leaves of their own, 0.16 to
+                            0.19 ns after their SRAM's clock pin
+   Scan outputs             each chain's end AND ``test_mode``, built in the stitch
+   Spare cells and fill     as in sections 8.5 and 8.6
+   ======================== ==================================================================
+
+13.1 Read path
+--------------
+
+At 7.5 ns the 512x64 macro's clock to DOUT (about 6.79 ns with the late
+derate at a register's load) and the register's setup leave no room for
+wire. Each DOUT register therefore stands at its own pin, which the
+placer does not do by itself, and after the tree the read path has
++0.11 ns with the SRAM clock pin and its DOUT registers balanced. The
+flow's copies of the SRAM Liberty give the DOUT capacitance limit in
+farads, so the grade's layout takes the kit's own views, and no buffer
+stands between a DOUT pin and its register. Each bank's DOUT registers
+then get a delay of 0.30 ns less the bank's read slack, at most 0.25 ns,
+on leaves of their own (design review SG-1). The SRAM clock pin is not
+moved, so the address and strobe paths into it keep their timing. S3, the
+DOUT register to the lanes and the detector, pays for the delay.
+
+13.2 Clock tree
+---------------
+
+The skew limit of 0.6 ns counts the designed skew, and the own clock
+check gives the skew over every sink and without the DOUT leaves. The
+tree is built as for the base (sections 5.5 and 10.4), with two
+additions. The register-level clock gates, which drive their few
+registers without a tree, are placed at the centre of their registers
+before the tree, since the placer left one 800 um away with a clock slew
+of 1 ns. The descriptor store's clock pin is brought to its DOUT registers
+as in the base.
+
+13.3 Stage S1 and input hold
+----------------------------
+
+S1 is judged at the SRAM address pins (design review SG-2). Its registers
+share the tree with the SRAM clock pins, whose arrival the grade does not
+change, and the repair after the tree buffers the address and data pins
+for hold. The tree's repair step reports the setup at slow and the hold at
+fast of every bank's input pins before and after it repairs.
+
+13.4 Fill
+---------
+
+The extraction leaves the metal fill out. The grade's filled layout must
+also meet setup at slow and hold at fast with the fill tied to ground at
+7.5 ns (design review SG-3), which an own check of the grade runs.

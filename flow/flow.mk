@@ -229,7 +229,7 @@ define final_outputs
 	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 0.88 PF/' $(2)/batangas_sic_typ.spef > $(2)/batangas_sic_fast.spef
 	for mode in $(FINAL_MODES); do for corner in $(FINAL_CORNERS); do \
 	    SIC_ODB=$(1)/6_final.odb SIC_SPEF=$(2)/batangas_sic_$$corner.spef SIC_CORNER=$$corner \
-	    SIC_SDC=$(FLOW_ROOT)/constraints/$$mode$(FLOW_SDC_SUFFIX).sdc \
+	    SIC_SDC=$(FLOW_ROOT)/constraints/$${mode}$(FLOW_SDC_SUFFIX).sdc \
 	        $(call layout_script,$(FLOW_ROOT)/flow/final_timing.tcl) > $(2)/timing_$${mode}_$$corner.log 2>&1 \
 	        || { tail -20 $(2)/timing_$${mode}_$$corner.log; exit 1; }; \
 	done; done

@@ -9,10 +9,13 @@ patience = 4
 # The base revision's RTL synthesized and laid out again for a 7.5 ns core
 # clock (make grade-layout, build/grade_133)
 
+[vars]
+layout = "grade_133"   # the grade's build folder under build/
+
 [files]
-synth = "build/grade_133/synth/batangas_sic.v"
-def   = "build/grade_133/final/batangas_sic.def"
-gds   = "build/grade_133/final/batangas_sic.gds"
+synth = "build/$layout/synth/batangas_sic.v"
+def   = "build/$layout/final/batangas_sic.def"
+gds   = "build/$layout/final/batangas_sic.gds"
 
 # Against release 1.2's base: the grade is a drop-in part for the chip, so
 # its ports, pins, pin order and outline are the base's

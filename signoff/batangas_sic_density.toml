@@ -17,6 +17,11 @@
 #   signoff run signoff/batangas_sic_density.toml --only drc                  base
 #   signoff run signoff/batangas_sic_density.toml --only drc \
 #       -D revision=narrow -D layout=narrow                                   narrowed
+#   signoff run signoff/batangas_sic_density.toml --only drc \
+#       -D revision=grade_133 -D layout=grade_133                             133 MHz grade
+#
+# The density rules do not depend on the clock, so the 133 MHz grade's
+# filled GDS runs here under the same limits too.
 
 include  = "signoff/batangas_sic.limits.toml"
 name     = "batangas_sic_density-$revision"
@@ -24,8 +29,8 @@ design   = "design.json"
 patience = 4
 
 [vars]
-revision = "base"   # base or narrow
-layout   = "flow"   # the revision's build folder: flow (base) or narrow
+revision = "base"   # base, narrow or grade_133
+layout   = "flow"   # the build folder: flow (base), narrow or grade_133
 
 [files]
 synth = "build/flow/synth/batangas_sic.v"

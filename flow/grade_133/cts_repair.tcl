@@ -372,6 +372,33 @@ estimate_parasitics -placement
 # Timing repair
 #------------------------------------------------------------------------------
 
+# Worst setup at slow and hold at fast into each class of bank SRAM input,
+# before and after the repair, since the repair's hold buffers on the
+# address pins must not take S1's setup margin.
+proc sram_pin_report {label} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match RM_IHPSG13_1P_512x64* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set line [format "SRAM pins %-6s %-42s" $label [$inst getName]]
+        foreach class {A_ADDR A_DIN A_MEN A_WEN A_REN} {
+            set pins [get_pins -quiet [$inst getName]/${class}*]
+            set setup [find_timing_paths -path_delay max -corner slow -to $pins]
+            set hold  [find_timing_paths -path_delay min -corner fast -to $pins]
+            if {[llength $setup] == 0 || [llength $hold] == 0} {
+                append line [format " %s untimed" $class]
+                continue
+            }
+            append line [format " %s %+.3f/%+.3f" $class [get_property [lindex $setup 0] slack] \
+                [get_property [lindex $hold 0] slack]]
+        }
+        puts $line
+    }
+}
+
+sram_pin_report before
 repair_timing_helper
 detailed_placement
+estimate_parasitics -placement
+sram_pin_report after
 check_placement -verbose

@@ -13,7 +13,8 @@
 GRADE_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 GRADE_BUILD   ?= $(GRADE_ROOT)/build/grade_133
 GRADE_THREADS  = 8
-GRADE_INPUTS   = $(GRADE_ROOT)/flow/config.mk $(wildcard $(GRADE_ROOT)/flow/grade_133/*.tcl)
+GRADE_HOOKS    = clock_tree cts_repair place_hook scan_out_gates
+GRADE_INPUTS   = $(GRADE_ROOT)/flow/config.mk $(foreach hook,$(GRADE_HOOKS),$(GRADE_ROOT)/flow/grade_133/$(hook).tcl)
 
 GRADE_STAGES = $(MAKE) --no-print-directory -f $(GRADE_ROOT)/flow/flow.mk FLOW_BUILD=$(GRADE_BUILD) \
     FLOW_CONFIG=$(GRADE_ROOT)/flow/config_133.mk FLOW_SDC_SUFFIX=_133 \
