@@ -9,6 +9,7 @@ include $(ROOT)/eco/narrow/narrow.mk
 include $(ROOT)/eco/scan_out/scan_out.mk
 include $(ROOT)/flow/grade_133/grade.mk
 include $(ROOT)/flow/timing_classes.mk
+include $(ROOT)/flow/grade_133/checks.mk
 include $(ROOT)/flow/handoff.mk
 include $(ROOT)/scripts/checks.mk
 -include $(ROOT)/models/model.mk
@@ -16,6 +17,7 @@ include $(ROOT)/scripts/checks.mk
 SIGNOFF_CONFIG   = signoff/batangas_sic.toml
 NARROW_CONFIG    = signoff/batangas_sic_narrow.toml
 RELATION_CONFIG  = signoff/batangas_sic_narrow_base.toml
+GRADE_CONFIG     = signoff/batangas_sic_133.toml
 SIGNOFF_OUT    = build/signoff
 # The release bars: nothing may be open, and the record is compared.
 SIGNOFF_FLAGS ?= --release
@@ -23,13 +25,13 @@ SIGNOFF_FLAGS ?= --release
 .DEFAULT_GOAL := all
 
 .PHONY: all lint bench model-test tables-check cases-check floorplan-check-fails \
-        signoff-function signoff-early signoff signoff-density own-checks ci
+        signoff-function signoff-early signoff signoff-density grade-signoff own-checks ci
 
 # -----------------------------------------------------------------------------
 # Everything that the committed files rebuild
 # -----------------------------------------------------------------------------
 
-all: layout narrow-layout scan-out-fix
+all: layout narrow-layout scan-out-fix grade-layout
 
 # -----------------------------------------------------------------------------
 # RTL, model and bench
@@ -69,13 +71,14 @@ floorplan-check-fails:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-# Both revisions to GDS with the scan output fix of release 1.2, the whole
-# sign-off of each, and the project's own checks on each beside them on the
-# remaining cores. Beside them too run the density rules, in their own
-# configuration on the filled GDS of each revision (drc only, one or two
-# cores each), which fail the target on any broken rule that signoff/pending
-# does not hold open, and the narrowed revision's comparison with the base
-# (frozen only). Every step runs, and the target fails if any of them did.
+# Both revisions to GDS with the scan output fix of release 1.2 and the
+# 133 MHz grade, the whole sign-off of each in turn, and the project's own
+# checks on each beside them on the remaining cores. Beside them too run the
+# density rules, in their own configuration on the filled GDS of each (drc
+# only, one or two cores each), which fail the target on any broken rule
+# that signoff/pending does not hold open, and the narrowed revision's
+# comparison with the base (frozen only). Every step runs, and the target
+# fails if any of them did.
 SIGNOFF_JOBS ?= 10
 DENSITY_CONFIG = signoff/batangas_sic_density.toml
 DENSITY_JOBS  ?= 2
@@ -87,28 +90,38 @@ density_run = signoff run $(DENSITY_CONFIG) --only drc -j $(DENSITY_JOBS) -D rev
 signoff: scan-out-fix handoff pictures
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
 	{ $(MAKE) --no-print-directory own-checks; base=$$?; $(MAKE) --no-print-directory narrow-own-checks; \
-	  narrow=$$?; echo "OWN CHECKS: base exit $$base, narrowed exit $$narrow"; \
-	  [ $$base -eq 0 ] && [ $$narrow -eq 0 ]; } > $(SIGNOFF_OUT)/own_checks.log 2>&1 & checks=$$!; \
+	  narrow=$$?; $(MAKE) --no-print-directory grade-own-checks; grade=$$?; \
+	  echo "OWN CHECKS: base exit $$base, narrowed exit $$narrow, grade exit $$grade"; \
+	  [ $$base -eq 0 ] && [ $$narrow -eq 0 ] && [ $$grade -eq 0 ]; } > $(SIGNOFF_OUT)/own_checks.log 2>&1 & checks=$$!; \
 	{ $(call density_run,base,scan_out/base); code=$$?; echo "DENSITY: base exit $$code"; exit $$code; } \
 	    > $(SIGNOFF_OUT)/density_base.log 2>&1 & density_base=$$!; \
 	{ $(call density_run,narrow,scan_out/narrow); code=$$?; echo "DENSITY: narrowed exit $$code"; exit $$code; } \
 	    > $(SIGNOFF_OUT)/density_narrow.log 2>&1 & density_narrow=$$!; \
+	{ $(call density_run,grade_133,grade_133); code=$$?; echo "DENSITY: grade exit $$code"; exit $$code; } \
+	    > $(SIGNOFF_OUT)/density_grade_133.log 2>&1 & density_grade=$$!; \
 	{ signoff run $(RELATION_CONFIG) --only frozen -j 2 --out $(SIGNOFF_OUT)/batangas_sic_narrow_base; code=$$?; \
 	  echo "NARROWED AGAINST BASE: exit $$code"; exit $$code; } > $(SIGNOFF_OUT)/relation.log 2>&1 & relation=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/batangas_sic || status=1; \
 	signoff run $(NARROW_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/batangas_sic_narrow || status=1; \
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/batangas_sic_133 || status=1; \
 	wait $$checks || status=1; \
 	wait $$density_base || status=1; \
 	wait $$density_narrow || status=1; \
+	wait $$density_grade || status=1; \
 	wait $$relation || status=1; \
 	grep -h -e '^[A-Z ]*PASS' -e 'FAIL' -e '^OWN CHECKS' $(SIGNOFF_OUT)/own_checks.log; \
 	grep -h -e '^SIGNOFF' -e '^DENSITY' -e '^NARROWED' $(SIGNOFF_OUT)/density_*.log $(SIGNOFF_OUT)/relation.log; \
 	exit $$status
 
-# The density configuration alone, on both revisions
-signoff-density: scan-out-fix
+# The density configuration alone, on both revisions and the grade
+signoff-density: scan-out-fix grade-layout
 	@status=0; $(call density_run,base,scan_out/base) || status=1; \
-	$(call density_run,narrow,scan_out/narrow) || status=1; exit $$status
+	$(call density_run,narrow,scan_out/narrow) || status=1; \
+	$(call density_run,grade_133,grade_133) || status=1; exit $$status
+
+# The grade's sign-off alone, as make signoff runs it
+grade-signoff: grade-layout handoff-grade
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/batangas_sic_133
 
 # The own checks on the fixed base. The reset and scan checks must also
 # reject release 1.1's scan outputs, which follow the chain ends.
@@ -124,7 +137,7 @@ signoff-early: $(FLOW_BUILD)/global_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/global_place.def --out $(SIGNOFF_OUT)/early
 
 # -----------------------------------------------------------------------------
-# Pictures of both routed revisions
+# Pictures of both routed revisions and the grade
 # -----------------------------------------------------------------------------
 
 .PHONY: pictures
@@ -136,9 +149,14 @@ define routed_picture
 	    > $(1)/final_picture.log 2>&1 || { tail -5 $(1)/final_picture.log; exit 1; }
 endef
 
-pictures: scan-out-fix scan-out-pictures
+pictures: scan-out-fix scan-out-pictures grade-picture
 	$(call routed_picture,$(SCAN_FIX_BASE))
 	$(call routed_picture,$(SCAN_FIX_NARROW))
+
+.PHONY: grade-picture
+
+grade-picture: grade-layout
+	$(call routed_picture,$(GRADE_BUILD))
 
 # -----------------------------------------------------------------------------
 # Continuous integration

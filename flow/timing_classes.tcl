@@ -13,7 +13,21 @@ foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
     read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_${corner}_$sram_corner.lib
 }
 read_db $::env(SIC_ODB)
-read_spef $::env(SIC_SPEF)
+
+# A stage before the final one has no SPEF and is timed with the router's
+# or the placer's estimates, as SIC_PARASITICS names them.
+set spef [expr {[info exists ::env(SIC_SPEF)] ? $::env(SIC_SPEF) : ""}]
+if {$spef eq ""} {
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    set parasitics $::env(SIC_PARASITICS)
+    if {$parasitics eq "global_routing"} {
+        global_route -start_incremental
+        global_route -end_incremental
+    }
+    estimate_parasitics -$parasitics
+} else {
+    read_spef $spef
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(SIC_SDC)

@@ -3,7 +3,8 @@
 # check_floorplan.py    Placed layout against floorplan and scan targets
 # ==============================================================================
 """Usage: check_floorplan.py --def FILE [--config flow/config.mk] [--stage global|placed] [--lef FILE ...]
-       [--base-def FILE --pins FILE --base-pins FILE]   (narrowed revision against the base)"""
+       [--base-def FILE --pins FILE --base-pins FILE]   (narrowed revision against the base)
+       [--base-pins FILE [--pins FILE]] [--gated]       (a build in the base's outline and pins)"""
 
 import argparse
 import os
@@ -19,6 +20,11 @@ HALO, CHANNEL, CHANNEL_TOLERANCE = 40.0, 140.0, 4.0
 STRIP_SHARE = 0.05
 SITE_X = 0.48
 SCAN_FLOP, CLOCK_GATE = "sg13g2_sdfrbpq_1", "sg13g2_slgcp_1"
+# Timing repair may upsize a scan flop, and builds buffer trees of inverter
+# pairs; delay cells carry hold repair.
+SCAN_FLOPS = "sg13g2_sdfrbpq_"
+REPEATERS = {"sg13g2_buf_": ("A", "X", False), "sg13g2_dlygate": ("A", "X", False), "sg13g2_inv_": ("A", "Y", True)}
+TEST_MODE_GATE = "sg13g2_and2_"
 CHAINS, APB_CHAIN = 8, 7
 SPARE_GROUPS = ("lane0", "lane1", "lane2", "lane3", "arbiter", "writer", "desc", "det", "regs")
 SPARE_MIX = {"inv": ("sg13g2_inv_2", 16), "nand2": ("sg13g2_nand2_1", 16), "nor2": ("sg13g2_nor2_1", 16),
@@ -138,6 +144,11 @@ def read_pin_file(path):
 def read_config(path):
     settings = {}
     for line in open(path):
+        # A build's settings that include the base's from the same folder
+        included = re.match(r"\s*-?include\s+\$\(dir \$\(DESIGN_CONFIG\)\)(\S+)\s*$", line)
+        if included:
+            settings.update(read_config(os.path.join(os.path.dirname(path), included.group(1))))
+            continue
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
         if match:
             settings[match.group(1)] = match.group(2).strip()
@@ -156,10 +167,15 @@ def main():
     parser.add_argument("--lef", action="append")
     parser.add_argument("--base-def", help="the base revision's DEF: check this layout as its narrowed revision")
     parser.add_argument("--pins", help="this layout's pin placement file")
-    parser.add_argument("--base-pins", help="the base revision's pin placement file")
+    parser.add_argument("--base-pins", help="the base revision's pin placement file; without --base-def, "
+                        "every pin must stand exactly where it places the base's")
+    parser.add_argument("--gated", action="store_true", help="every chain must reach its scan output through a "
+                        "gate of test_mode")
     args = parser.parse_args()
     if args.base_def and not (args.pins and args.base_pins):
         parser.error("--base-def needs --pins and --base-pins")
+    if args.pins and not args.base_pins:
+        parser.error("--pins needs --base-pins")
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
     lefs = args.lef or [os.path.join(platform, name) for name in (
         "sg13g2_stdcell.lef", "RM_IHPSG13_1P_512x64_c2_bm_bist.lef", "RM_IHPSG13_1P_256x64_c2_bm_bist.lef")]
@@ -187,14 +203,20 @@ def main():
 
     # Outline and utilization
     aspect = die_w / die_h
+    # Filler cells of a routed layout take no part in the utilization.
     area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
-               for c in components.values() if c["master"] in masters)
+               for c in components.values() if c["master"] in masters
+               and not c["master"].startswith(("sg13g2_fill", "sg13g2_decap")))
     core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
     utilization = area / core_area
     low, high = UTILIZATION_LOW, UTILIZATION_HIGH
     if reference is None:
         if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
             fail(f"die aspect {aspect:.3f}, target {ASPECT}")
+        if settings.get("SIC_DIE_SIZE"):
+            width, height = (float(value) for value in settings["SIC_DIE_SIZE"].split())
+            if abs(die_w - width) > 1e-3 or abs(die_h - height) > 1e-3:
+                fail(f"die {die_w:.2f} x {die_h:.2f} um, the settings give {width:.2f} x {height:.2f}")
     else:
         # The same cells in a smaller core: the bounds scale with the core.
         base_core_area = (base_core[2] - base_core[0]) * (base_core[3] + masters[SCAN_FLOP]["size"][1] - base_core[1])
@@ -291,6 +313,27 @@ def main():
         if east_order(own_file) != east_order(base_file):
             fail("east pins are not in the base's order")
 
+    # Pins of a build in the base's outline
+    if args.base_pins and reference is None:
+        base_file = read_pin_file(args.base_pins)
+        placed = {port: pin for port, pin in layout["pins"].items() if pin["at"] is not None}
+        if set(placed) != set(base_file):
+            fail(f"ports differ from the base's pin file: {sorted(set(placed) ^ set(base_file))[:5]}")
+        for port in sorted(set(placed) & set(base_file)):
+            layer, x, y = base_file[port]
+            pin = placed[port]
+            if pin["shape"] is None or pin["shape"][0] != layer \
+                    or abs(pin["at"][0] - x) > 1e-3 or abs(pin["at"][1] - y) > 1e-3:
+                fail(f"pin {port} at {pin['shape'][0] if pin['shape'] else None} {pin['at']}, "
+                     f"the base places it at {layer} ({x}, {y})")
+        if args.pins:
+            own_file = read_pin_file(args.pins)
+            if own_file != base_file:
+                changed = sorted(port for port in set(own_file) | set(base_file)
+                                 if own_file.get(port) != base_file.get(port))
+                fail(f"pin file differs from the base's at {len(changed)} ports, such as {changed[0]}")
+        print(f"pins: {len(placed)} ports against the base's pin file")
+
     # Pins
     east_pins = []
     east_band_top = min((boxes[n][1] for n in banks[4:]), default=die_h) - HALO
@@ -328,15 +371,23 @@ def main():
                 loads.setdefault(net, []).append((comp, pin))
     net_of = {(comp, pin): net for net, terms in layout["nets"].items() for comp, pin in terms}
 
-    def through_buffers(net):
-        """Loads of a net, looking through buffers."""
-        found, pending = [], [net]
+    def repeater(comp):
+        master = components.get(comp, {}).get("master", "")
+        return next((rule for prefix, rule in REPEATERS.items() if master.startswith(prefix)), None)
+
+    def through_buffers(net, either_polarity=False):
+        """Loads of a net in its own polarity, looking through buffers and inverters."""
+        found, pending, seen = [], [(net, False)], set()
         while pending:
-            for comp, pin in loads.get(pending.pop(), []):
-                master = components.get(comp, {}).get("master", "")
-                if master.startswith("sg13g2_buf_") and (comp, "X") in net_of:
-                    pending.append(net_of[(comp, "X")])
-                else:
+            net, inverted = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for comp, pin in loads.get(net, []):
+                rule = repeater(comp)
+                if rule and pin == rule[0] and (comp, rule[1]) in net_of:
+                    pending.append((net_of[(comp, rule[1])], inverted ^ rule[2]))
+                elif either_polarity or not inverted:
                     found.append((comp, pin))
         return found
 
@@ -349,9 +400,31 @@ def main():
             comp = driver[0]
         return ""
 
-    flops = {n for n, c in components.items() if c["master"] == SCAN_FLOP}
+    test_mode_net = layout["pins"].get("test_mode", {}).get("net")
+
+    def from_test_mode(net):
+        inverted = False
+        for _ in range(64):
+            if net is not None and net == test_mode_net:
+                return not inverted
+            rule = repeater(drivers.get(net, [("", "")])[0][0])
+            if net is None or rule is None:
+                return False
+            inverted ^= rule[2]
+            net = net_of.get((drivers[net][0][0], rule[0]))
+        return False
+
+    def test_mode_gate(comp):
+        """The output net of an AND gate between a chain end and test_mode."""
+        if not components.get(comp, {}).get("master", "").startswith(TEST_MODE_GATE):
+            return None
+        if [from_test_mode(net_of.get((comp, pin))) for pin in ("A", "B")].count(True) != 1:
+            return None
+        return net_of.get((comp, "X"))
+
+    flops = {n for n, c in components.items() if c["master"].startswith(SCAN_FLOPS)}
     plain = [n for n, c in components.items()
-             if re.match(r"sg13g2_s?df", c["master"]) and c["master"] != SCAN_FLOP and not n.startswith("spare_")]
+             if re.match(r"sg13g2_s?df", c["master"]) and n not in flops and not n.startswith("spare_")]
     if plain:
         fail(f"{len(plain)} flops are not scan flops, such as {plain[0]}")
     chained = set()
@@ -360,7 +433,7 @@ def main():
         clock = "pclk" if index == APB_CHAIN else "clk"
         length, last, net = 0, None, port_net
         while net is not None:
-            followers = [comp for comp, pin in through_buffers(net) if pin == "SCD" and comp in flops]
+            followers = [comp for comp, pin in through_buffers(net, True) if pin == "SCD" and comp in flops]
             if len(followers) != 1 or followers[0] in chained:
                 break
             last = followers[0]
@@ -369,12 +442,18 @@ def main():
             if clock_source(last) != clock:
                 fail(f"chain {index}: {last} is not clocked by {clock}")
             net = net_of.get((last, "Q"))
-        ends = [pin for comp, pin in through_buffers(net) if comp == "PIN"] if net else []
+        chain_loads = through_buffers(net, True) if net else []
+        gates = [comp for comp, pin in chain_loads if test_mode_gate(comp)]
+        ends = [pin for comp, pin in chain_loads if comp == "PIN"]
+        for gate in gates:
+            ends += [pin for comp, pin in through_buffers(test_mode_gate(gate), True) if comp == "PIN"]
         if length == 0 or f"scan_out[{index}]" not in ends:
             fail(f"chain {index} does not run from scan_in[{index}] to scan_out[{index}] ({length} flops)")
-        elif [pin for comp, pin in through_buffers(net) if comp != "PIN"] == ["D"]:
+        elif [pin for comp, pin in chain_loads if comp != "PIN" and comp not in gates] == ["D"]:
             fail(f"chain {index} ends on {last}, which feeds only the next stage of a synchronizer")
-        print(f"chain {index}: {length} flops on {clock}")
+        elif args.gated and (f"scan_out[{index}]" in [pin for comp, pin in chain_loads if comp == "PIN"] or not gates):
+            fail(f"chain {index}: scan_out[{index}] is not gated by test_mode")
+        print(f"chain {index}: {length} flops on {clock}{', gated by ' + ', '.join(gates) if gates else ''}")
     if chained != flops:
         fail(f"{len(flops - chained)} scan flops are in no chain")
     scan_enable = layout["pins"].get("scan_en", {}).get("net")

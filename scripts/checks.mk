@@ -29,8 +29,8 @@ CHECK_MODELS = $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
     $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 
-.PHONY: check-scan check-scan-fails check-xprop check-xprop-fails check-clocks check-idle-power check-stage \
-    check-topmetal2 check-topmetal2-fails check-scan-out-fails
+.PHONY: check-scan check-scan-fails check-xprop check-xprop-fails check-clocks check-clocks-fails \
+    check-idle-power check-stage check-topmetal2 check-topmetal2-fails check-scan-out-fails
 
 #------------------------------------------------------------------------------
 # Netlist of the stage
@@ -119,18 +119,31 @@ check-scan-out-fails:
 # Clock tree
 #------------------------------------------------------------------------------
 
+CLOCK_SKEW_LIMIT ?= 0.6
+
+# $(1) corner, $(2) skew limit, $(3) log
+clock_report = SIC_ODB=$(CHECK_ODB) SIC_SDC=$(CHECK_SDC) SIC_CORNER=$(1) SIC_SKEW_LIMIT=$(2) \
+    SIC_SPEF=$(subst CORNER,$(1),$(CHECK_SPEF)) SIC_PARASITICS=$(CHECK_PARASITICS) \
+    $(call layout_script,$(CHECKS_ROOT)/scripts/clock_tree_report.tcl) > $(3) 2>&1
+
 check-clocks: check-stage
 	mkdir -p $(CHECK_BUILD)/clocks
 	@status=0; for corner in slow fast; do \
-	    SIC_ODB=$(CHECK_ODB) SIC_SDC=$(CHECK_SDC) SIC_CORNER=$$corner \
-	    SIC_SPEF=$(subst CORNER,$$corner,$(CHECK_SPEF)) SIC_PARASITICS=$(CHECK_PARASITICS) \
-	        $(call layout_script,$(CHECKS_ROOT)/scripts/clock_tree_report.tcl) \
-	        > $(CHECK_BUILD)/clocks/$$corner.log 2>&1 || status=1; \
+	    $(call clock_report,$$corner,$(CLOCK_SKEW_LIMIT),$(CHECK_BUILD)/clocks/$$corner.log) || status=1; \
 	    sed -n '/^clk tree/,$$p' $(CHECK_BUILD)/clocks/$$corner.log; \
 	    grep -q '^CLOCK TREE PASS' $(CHECK_BUILD)/clocks/$$corner.log || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "PASS: clk insertion delay and skew"; \
 	else echo "FAIL: clk insertion delay or skew, see $(CHECK_BUILD)/clocks"; exit 1; fi
+
+# A skew limit below any built tree's skew must fail.
+CLOCK_SKEW_LIMIT_BAD = 0.1
+
+check-clocks-fails: check-stage
+	mkdir -p $(CHECK_BUILD)/clocks_bad
+	! $(call clock_report,slow,$(CLOCK_SKEW_LIMIT_BAD),$(CHECK_BUILD)/clocks_bad/slow.log)
+	grep '^CLOCK TREE FAIL .*skew [0-9.]* ns over $(CLOCK_SKEW_LIMIT_BAD) ns' $(CHECK_BUILD)/clocks_bad/slow.log
+	@echo "PASS: the clock report rejects a skew limit of $(CLOCK_SKEW_LIMIT_BAD) ns"
 
 #------------------------------------------------------------------------------
 # Idle power

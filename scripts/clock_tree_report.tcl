@@ -4,6 +4,13 @@
 
 set latency_limit 2.7
 set skew_limit    0.6
+if {[info exists ::env(SIC_SKEW_LIMIT)] && $::env(SIC_SKEW_LIMIT) ne ""} {
+    set skew_limit $::env(SIC_SKEW_LIMIT)
+    if {![string is double -strict $skew_limit]} {
+        puts "CLOCK TREE FAIL: skew limit $skew_limit is not a number"
+        exit 1
+    }
+}
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner   $::env(SIC_CORNER)
@@ -63,13 +70,15 @@ proc output_net {inst} {
     return NULL
 }
 
-# Each sink keeps the clock gates above it, root first.
+# Each sink keeps the clock gates above it, root first, and whether it
+# hangs below a designed DOUT skew buffer (dout_skew*).
 set sinks {}
 set others {}
 set gates {}
-set pending [list [list [[$block findBTerm clk] getNet] {}]]
+set skew_buffers {}
+set pending [list [list [[$block findBTerm clk] getNet] {} 0]]
 while {[llength $pending] > 0} {
-    lassign [lindex $pending end] net above
+    lassign [lindex $pending end] net above delayed
     set pending [lrange $pending 0 end-1]
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -82,7 +91,7 @@ while {[llength $pending] > 0} {
         if {$gated_clock ne "NULL"} {
             if {[[$iterm getMTerm] getName] eq "CLK"} {
                 lappend gates $name
-                lappend pending [list [$gated_clock getNet] [concat $above [list $name]]]
+                lappend pending [list [$gated_clock getNet] [concat $above [list $name]] $delayed]
             } else {
                 lappend others $pin_name
             }
@@ -94,12 +103,17 @@ while {[llength $pending] > 0} {
             exit 1
         }
         if {[get_property $pin is_register_clock]} {
-            lappend sinks [list $pin_name $above]
+            lappend sinks [list $pin_name $above $delayed]
             continue
         }
         set next [output_net $inst]
         if {$next ne "NULL"} {
-            lappend pending [list $next $above]
+            if {[string match dout_skew* $name]} {
+                lappend skew_buffers $name
+                lappend pending [list $next $above 1]
+            } else {
+                lappend pending [list $next $above $delayed]
+            }
         } elseif {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
             lappend others $pin_name
         }
@@ -133,8 +147,9 @@ set unit_gates {}
 set unit_sinks(root) {}
 set srams 0
 set unknown 0
+set undelayed {}
 foreach sink $sinks {
-    lassign $sink pin_name above
+    lassign $sink pin_name above delayed
     set pin [get_pins $pin_name]
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
@@ -146,6 +161,9 @@ foreach sink $sinks {
     set arrival($pin_name) [list $early $late]
     if {[string match */A_CLK $pin_name]} {
         incr srams
+    }
+    if {!$delayed} {
+        lappend undelayed $pin_name
     }
     set unit root
     foreach gate $above {
@@ -169,6 +187,8 @@ puts ""
 puts "clk tree, $corner corner, $parasitics parasitics, SDC derates"
 puts [format "  %d sinks (%d SRAM clock pins), %d clock gates, %d other loads" \
     [array size arrival] $srams [llength $gates] [llength $others]]
+puts [format "  %d DOUT skew buffers with %d register clock pins below them" \
+    [llength $skew_buffers] [expr {[array size arrival] - [llength $undelayed]}]]
 foreach pin [lrange $others 0 9] {
     puts "  other load: $pin"
 }
@@ -193,20 +213,39 @@ set skew [expr {$latest - $earliest}]
 puts ""
 puts [format "  earliest early %6.3f ns at %s" $earliest [string map {\\ ""} $early_pin]]
 puts [format "  latest late    %6.3f ns at %s" $latest [string map {\\ ""} $late_pin]]
+
+# The limit counts the designed skew, so it holds the skew over every sink.
+# The skew without the DOUT branches is the tree's own and is only reported.
+set tree_skew 0.0
+if {[llength $undelayed] > 0} {
+    lassign [spread $undelayed] tree_earliest tree_latest tree_early_pin tree_late_pin
+    set tree_skew [expr {$tree_latest - $tree_earliest}]
+}
+puts ""
+puts [format "  %-34s %6s %8s %8s %8s" "skew" sinks earliest latest skew]
+puts [format "  %-34s %6d %8.3f %8.3f %8.3f" "every sink" [array size arrival] $earliest $latest $skew]
+if {[llength $undelayed] > 0} {
+    puts [format "  %-34s %6d %8.3f %8.3f %8.3f" "without the DOUT branches" [llength $undelayed] \
+        $tree_earliest $tree_latest $tree_skew]
+}
 puts ""
 
 set faults {}
 if {[array size arrival] == 0 || $unknown > 0} {
     lappend faults "$unknown sinks without an arrival"
 }
+if {[llength $undelayed] == 0} {
+    lappend faults "no sink outside the DOUT branches"
+}
 if {$latest > $latency_limit} {
     lappend faults [format "insertion delay %.3f ns over %.1f ns" $latest $latency_limit]
 }
 if {$skew > $skew_limit} {
-    lappend faults [format "skew %.3f ns over %.1f ns" $skew $skew_limit]
+    lappend faults [format "skew %.3f ns over %g ns" $skew $skew_limit]
 }
-set summary [format "%s: insertion delay %.3f ns (limit %.1f), skew %.3f ns (limit %.1f), %d sinks" \
+set summary [format "%s: insertion delay %.3f ns (limit %.1f), skew %.3f ns (limit %g), %d sinks" \
     $corner $latest $latency_limit $skew $skew_limit [array size arrival]]
+append summary [format ", skew without the DOUT branches %.3f ns" $tree_skew]
 if {[llength $faults] > 0} {
     puts "CLOCK TREE FAIL $summary: [join $faults {, }]"
     exit 1

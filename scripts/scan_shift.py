@@ -96,18 +96,21 @@ def gate_rule(cell_type):
 
 def from_test_mode(net, drivers, cells, aliases):
     # True if the net is the test_mode port or follows it through buffers
+    # and pairs of inverters
     seen = set()
+    inverted = False
     while net not in seen:
         seen.add(net)
         if net == TEST_MODE or aliases.get(TEST_MODE) == net:
-            return True
+            return not inverted
         if net not in drivers:
             return False
         name, pin = drivers[net]
         cell_type, pins = cells[name]
         rule = pass_rule(cell_type)
-        if rule is None or rule[2]:
+        if rule is None:
             return False
+        inverted ^= rule[2]
         net = pins[rule[0]]
     return False
 
