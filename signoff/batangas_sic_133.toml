@@ -25,6 +25,24 @@ start  = "build/scan_out/base/final/batangas_sic.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the 133 MHz grade is a new synthesis and layout of the same RTL, and must fit the chip in the base revision's place: the same ports, pin shapes, pin order and outline"
 
+# Hand-off views, committed and rebuilt by make handoff
+
+[[rebuilt]]
+committed = "handoff/grade_133/*.lef"
+built     = "build/handoff/grade_133/*.lef"
+
+[[rebuilt]]
+committed = "handoff/grade_133/*.lib"
+built     = "build/handoff/grade_133/*.lib"
+
+[[rebuilt]]
+committed = "handoff/grade_133/*.pins.tcl"
+built     = "build/handoff/grade_133/*.pins.tcl"
+
+[[rebuilt]]
+committed = "handoff/grade_133/*.sdc"
+built     = "build/handoff/grade_133/*.sdc"
+
 # Modes
 
 [[mode]]
@@ -87,8 +105,10 @@ reason = "no register has a writable bit 31: HEAD is 31 bits wide and CTRL 8"
 
 # Power
 
+# The workload runs clk at the grade's 7.5 ns, which the bench takes as a
+# plusarg.
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=7.5"
 from_ns  = "advance_start_ns"
 to_ns    = "advance_end_ns"
 
