@@ -28,7 +28,7 @@ south pins of the base, and is to differ from it only in buffering and
 sizing, which the frozen check of its sign-off tests (section 8). In run
 13 both revisions passed every check of the sign-off command, the IHP
 deck's extra rules included, except the kit's density rule on TopMetal2
-(TM2.c), which the block leaves to the chip (section 10). The release
+(TM2.c), which the block leaves to the chip (section 11). The release
 configurations run the deck's main rules, and the density rules run in a
 configuration of their own on the same filled GDS (section 2.4).
 
@@ -745,7 +745,82 @@ combinational arc fails the check. The results are in
 shows that a setup arc 5% long fails, and so do the models as written, with
 nominal clock-to-output arcs.
 
-10 What Was Not Checked
+10 The 133 MHz Grade
+===================
+
+The 133 MHz grade is the base revision built for a core clock of 7.5 ns
+at the slow corner, from the same frozen RTL (Batangas-SIC Specification,
+section 13). It is a drop-in part for the base: the outline, ports, pins,
+pin order, supply pins and grid are those of section 2 to 4, and the
+sign-off command's frozen check holds its ports, pin shapes, pin order and
+outline against release 1.2's base layout. The chip changes its ``clk``
+period and takes the grade's own views. The narrowed revision stays at
+120 MHz.
+
+10.1 What differs for the chip
+------------------------------
+
+The grade is a new synthesis and layout, so its netlist, placement,
+clock tree, scan order and parasitics are its own. Everything that the
+chip reads from the block's views therefore comes from
+``handoff/grade_133`` (``make handoff-grade``, built into
+``build/handoff/grade_133``), not from ``handoff/base``. The table gives
+the figures in which the grade differs from the base of release 1.2, each
+with its run.
+
+.. table:: The grade against the base of release 1.2
+
+   ===================================== ================ ================ ======
+   Figure                                Base 1.2         Grade            Run
+   ===================================== ================ ================ ======
+   ``clk`` period, func mode             8.333 ns         7.5 ns           20
+   Advance at 3.84 MS/s                  64,000 cycles    71,111 cycles    -
+   Power, workload, typical              108.8 mW         123.3 mW         17, 20
+   Energy of the workload window         46.2 uJ          47.1 uJ          17, 20
+   Static IR drop, worst rail (share)    0.058%           0.067%           17, 20
+   Idle over full-load cell power        2.2%             2.5%             17, 20
+   clk insertion delay, slow (own)       1.927 ns         2.025 ns         17, 20
+   clk skew, slow, every sink (own)      0.365 ns         0.545 ns         17, 20
+   clk skew, slow, without DOUT (own)    0.365 ns         0.356 ns         17, 20
+   Setup slack, slow                     +0.477 ns        +0.262 ns        17, 19
+   Hold slack, fast                      +0.061 ns        +0.045 ns        17, 19
+   Spare cells free                      739 of 756       756 of 756       17, 20
+   ===================================== ================ ================ ======
+
+The period sets the power: the energy of the workload window is within 2%
+of the base's, and the grade spends it in 10% less time. The supply pins
+and the grid are unchanged, and the static drop stays the block's own
+share with the pins fed ideally, an estimate as in section 4.2.
+
+The clock skew over every sink counts a designed skew. Each bank's 64
+DOUT registers are clocked 0.16 to 0.19 ns after the bank's SRAM clock
+pin, on leaves of their own, so that the SRAM read fits the 7.5 ns cycle.
+The chip sees none of it at the ports. The mean arrival at the registers,
+which the port budgets count from, is that of the grade's own timing
+models.
+
+The port budgets are the absolute budgets of section 6, so the chip keeps
+the same share of each port path and the block does its part in 0.833 ns
+less. In the shift and capture modes nothing changes.
+
+The scan chains keep their ports, clocks and lengths, and their scan
+outputs are gated with ``test_mode`` as in release 1.2, here by an AND
+gate per chain that the stitch placed. The flip-flops of each chain are
+ordered by their places in the grade's layout, so test patterns are made
+for the grade's own netlist. The 756 spare cells stand in the same nine
+groups as in the base, all of them free.
+
+10.2 What stays the same
+------------------------
+
+The function, the ports and their order on each edge, the pin shapes, the
+outline, the supply pins and grid, the resets and their rules (section 7),
+the modes and their constraints but for the ``clk`` period, and every
+limit of the specification but the period are those of the base. The
+grade carries the fill of section 2.4, and its timing with the fill tied
+to ground is at least 0 at slow and fast (run 20).
+
+11 What Was Not Checked
 =======================
 
 The following were not checked, or were checked only in part.

@@ -43,6 +43,8 @@ Area is the synthesized standard-cell area without the 1.294 mm2 of macros.
    17    release 1.2, base       GDS           +0.477       0            +0.061       -         0, dens. 1 0.984
    17    release 1.2, narrowed   GDS           +0.377       0            +0.065       -         0, dens. 1 0.984
    18    1.2 base at 7.5 ns      GDS           -0.358       -26.242      +0.064       -         -          0.984
+   19    133 MHz grade layout    GDS           +0.262       0            +0.045       803 red.  0 route    0.987
+   20    133 MHz grade sign-off  GDS           +0.264       0            +0.045       -         0          0.987
    ===== ======================= ============= ============ ============ ============ ========= ========== ===========
 
 Hold in run 03 is the worst at either corner with ideal clocks and no hold
@@ -64,3 +66,5 @@ route and the DRC count of the main and extra rules, and run 17 the
 release runs of release 1.2, counted as in run 15.
 Run 18 times release 1.2's base layout, unchanged, at the 133 MHz grade's
 7.5 ns clock with the flow's own timing, as the grade's starting point.
+Runs 19 and 20 time the grade at 7.5 ns, run 19 with the flow's own
+figures and run 20 with the sign-off command's.
