@@ -40,13 +40,15 @@ SYNTH_INPUTS = $(FLOW_FILES) $(FLOW_RTL) $(FLOW_ROOT)/tools/synth.tcl \
 LAYOUT_SCRIPTS = floorplan pins scan_replace tracks layers pdn scan_stitch spare_cells place_hook
 # Settings and hooks that a build of its own adds to every stage
 FLOW_EXTRA_INPUTS ?=
+# The generator of the metal fill rules
+FLOW_FILL_RULES ?= $(FLOW_ROOT)/flow/fill_rules.py
 LAYOUT_INPUTS = $(FLOW_CONFIG) $(foreach name,$(LAYOUT_SCRIPTS),$(FLOW_ROOT)/flow/$(name).tcl) \
     $(FLOW_SDC_FILES) $(FLOW_EXTRA_INPUTS)
 CTS_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/clock_tree.tcl $(FLOW_ROOT)/flow/cts_repair.tcl \
     $(FLOW_SDC_FILES) $(FLOW_EXTRA_INPUTS)
 GROUTE_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/layers.tcl $(FLOW_SDC_FILES) $(FLOW_EXTRA_INPUTS)
 ROUTE_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/route_antennas.tcl $(FLOW_EXTRA_INPUTS)
-FINAL_INPUTS = $(FLOW_CONFIG) $(FLOW_ROOT)/flow/fill_rules.py $(FLOW_ROOT)/flow/device_fill.py \
+FINAL_INPUTS = $(FLOW_CONFIG) $(sort $(FLOW_ROOT)/flow/fill_rules.py $(FLOW_FILL_RULES)) $(FLOW_ROOT)/flow/device_fill.py \
     $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/final_timing.tcl \
     $(FLOW_SDC_FILES) $(FLOW_EXTRA_INPUTS)
 VIEWS_INPUTS = $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/abstract.tcl $(FLOW_ROOT)/scripts/liberty_derate.py
@@ -249,7 +251,7 @@ final: $(FINAL_DIR)/batangas_sic.odb
 $(FINAL_DIR)/batangas_sic.odb: $(FLOW_BUILD)/final.hash
 	rm -rf $(FINAL_DIR) $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route* $(ORFS_RESULTS)/6_*
 	mkdir -p $(FINAL_DIR)
-	python3 $(FLOW_ROOT)/flow/fill_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(ORFS_WORK)/fill_rules.json
+	python3 $(FLOW_FILL_RULES) $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(ORFS_WORK)/fill_rules.json
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 	$(call final_outputs,$(ORFS_RESULTS),$(FINAL_DIR))

@@ -18,7 +18,8 @@ GRADE_INPUTS   = $(GRADE_ROOT)/flow/config.mk $(foreach hook,$(GRADE_HOOKS),$(GR
 
 GRADE_STAGES = $(MAKE) --no-print-directory -f $(GRADE_ROOT)/flow/flow.mk FLOW_BUILD=$(GRADE_BUILD) \
     FLOW_CONFIG=$(GRADE_ROOT)/flow/config_133.mk FLOW_SDC_SUFFIX=_133 \
-    FLOW_EXTRA_INPUTS="$(GRADE_INPUTS)" TOOL_THREADS=$(GRADE_THREADS) \
+    FLOW_EXTRA_INPUTS="$(GRADE_INPUTS)" FLOW_FILL_RULES=$(GRADE_ROOT)/flow/grade_133/fill_rules.py \
+    TOOL_THREADS=$(GRADE_THREADS) \
     CTS_TOOL_ARGS="$(GRADE_CTS_TOOL_ARGS)"
 
 GRADE_TARGETS = synth floorplan place place-report cts groute route-report route final final-report \
