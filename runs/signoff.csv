@@ -15,6 +15,22 @@ batangas_sic,setup_slack_ns,0.477431
 batangas_sic,synth_cells,67710
 batangas_sic,timed_endpoints,69740
 batangas_sic,wire_length_um,5.6265e+06
+batangas_sic_133,bench_advance_cycles,50908
+batangas_sic_133,bench_advance_end_ns,630248
+batangas_sic_133,bench_advance_start_ns,205977
+batangas_sic_133,cell_area_um2,1.23841e+06
+batangas_sic_133,core_area_um2,4.81008e+06
+batangas_sic_133,die_area_um2,4.98651e+06
+batangas_sic_133,excepted_endpoints,1012
+batangas_sic_133,exceptions,12
+batangas_sic_133,hold_slack_ns,0.045455
+batangas_sic_133,max_delays_ns,47.5
+batangas_sic_133,period_ns,7.5
+batangas_sic_133,power_mw,123.298
+batangas_sic_133,setup_slack_ns,0.263684
+batangas_sic_133,synth_cells,67964
+batangas_sic_133,timed_endpoints,69740
+batangas_sic_133,wire_length_um,5.83904e+06
 batangas_sic_narrow,bench_advance_cycles,50908
 batangas_sic_narrow,bench_advance_end_ns,630248
 batangas_sic_narrow,bench_advance_start_ns,205977
