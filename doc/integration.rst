@@ -746,7 +746,7 @@ shows that a setup arc 5% long fails, and so do the models as written, with
 nominal clock-to-output arcs.
 
 10 The 133 MHz Grade
-===================
+====================
 
 The 133 MHz grade is the base revision built for a core clock of 7.5 ns
 at the slow corner, from the same frozen RTL (Batangas-SIC Specification,

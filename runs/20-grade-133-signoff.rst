@@ -2,9 +2,9 @@
 .. 20-grade-133-signoff.rst : sign-off and own checks of the 133 MHz grade
 .. ===========================================================================
 
-===================================================
+====================================================
 Run 20: Sign-off and Own Checks of the 133 MHz Grade
-===================================================
+====================================================
 
 The routed grade of run 19 (``build/grade_133``, copied to
 ``build/grade_133_s1`` so that the flow could go on) was judged by the

@@ -45,6 +45,7 @@ Area is the synthesized standard-cell area without the 1.294 mm2 of macros.
    18    1.2 base at 7.5 ns      GDS           -0.358       -26.242      +0.064       -         -          0.984
    19    133 MHz grade layout    GDS           +0.262       0            +0.045       803 red.  0 route    0.987
    20    133 MHz grade sign-off  GDS           +0.264       0            +0.045       -         0          0.987
+   21    release 1.3, grade      GDS           +0.264       0            +0.045       -         0, dens. 1 0.987
    ===== ======================= ============= ============ ============ ============ ========= ========== ===========
 
 Hold in run 03 is the worst at either corner with ideal clocks and no hold
@@ -67,4 +68,6 @@ release runs of release 1.2, counted as in run 15.
 Run 18 times release 1.2's base layout, unchanged, at the 133 MHz grade's
 7.5 ns clock with the flow's own timing, as the grade's starting point.
 Runs 19 and 20 time the grade at 7.5 ns, run 19 with the flow's own
-figures and run 20 with the sign-off command's.
+figures and run 20 with the sign-off command's. Run 21 is the release
+run of release 1.3, in which both 120 MHz revisions gave the figures of
+run 17.
