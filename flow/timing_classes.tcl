@@ -70,9 +70,13 @@ if {$bare > 0 || $partial > 0} {
 
 # One path per endpoint in each path group. An endpoint in several groups
 # keeps its worst.
+# With SIC_SLACK_MAX above 0 the table lists every endpoint under that
+# slack instead, to show the margin of each class where none fails; the
+# header then counts the listed endpoints.
+set slack_max [expr {[info exists ::env(SIC_SLACK_MAX)] && $::env(SIC_SLACK_MAX) ne "" ? $::env(SIC_SLACK_MAX) : 0}]
 set limit 500000
 set path_ends [find_timing_paths -path_delay $path_delay -group_path_count $limit -endpoint_path_count 1 \
-    -slack_max 0]
+    -slack_max $slack_max]
 if {[llength $path_ends] >= $limit} {
     error "TIMING CLASSES FAIL: $limit paths or more, the list may be cut"
 }
@@ -99,7 +103,7 @@ proc clock_of {clock} {
 set worst [dict create]
 foreach path_end $path_ends {
     set slack [get_property $path_end slack]
-    if {$slack >= 0} {
+    if {$slack >= $slack_max} {
         continue
     }
     set endpoint [get_property $path_end endpoint]
@@ -119,6 +123,13 @@ set total [total_negative_slack -$path_delay]
 set sum 0.0
 foreach row $rows {
     set sum [expr {$sum + [lindex $row 0]}]
+}
+if {$slack_max > 0} {
+    if {$count > 0 && [lindex $rows 0 0] >= 0} {
+        error "TIMING CLASSES FAIL: the timer counts $count violations, the margin table none"
+    }
+    set count [llength $rows]
+    set total $sum
 }
 if {[llength $rows] != $count || abs($sum - $total) > 0.001} {
     error [format "TIMING CLASSES FAIL: %d endpoints with %.4f ns listed, the timer counts %d with %.4f ns" \

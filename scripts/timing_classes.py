@@ -56,6 +56,9 @@ def read_lines(path):
     return 0, lines
 
 
+MARGINS = False
+
+
 def read_endpoints(path):
     skipped, lines = read_lines(path)
     if len(lines) < 2:
@@ -73,7 +76,7 @@ def read_endpoints(path):
             row['slack'] = float(row['slack'])
         except ValueError:
             raise TableError(f'{path}:{number}: unparsed line {line!r}') from None
-        if row['slack'] >= 0:
+        if row['slack'] >= 0 and not MARGINS:
             raise TableError(f'{path}:{number}: slack {row["slack"]} is not a violation')
         rows.append(row)
 
@@ -175,6 +178,8 @@ def report_endpoints(header, rows):
     if not rows:
         print('  no violating endpoint\n')
         return
+    if MARGINS:
+        print(f'  every endpoint under the margin of the table, worst by class')
     classes = {}
     for row in rows:
         classes.setdefault(path_class(header['mode'], row), []).append(row)
@@ -234,7 +239,11 @@ def main():
     parser = argparse.ArgumentParser(description='Sort violating endpoints by path class.')
     parser.add_argument('tables', nargs='+', help='endpoint tables, one for each mode, corner and check')
     parser.add_argument('--banks', nargs='*', default=[], help='bank SRAM pin tables')
+    parser.add_argument('--margins', action='store_true',
+                        help='tables list every endpoint under a slack above 0 (SIC_SLACK_MAX), not only violations')
     arguments = parser.parse_args()
+    global MARGINS
+    MARGINS = arguments.margins
 
     try:
         for path in arguments.tables:
