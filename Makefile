@@ -8,8 +8,10 @@ include $(ROOT)/flow/flow.mk
 include $(ROOT)/eco/narrow/narrow.mk
 include $(ROOT)/eco/scan_out/scan_out.mk
 include $(ROOT)/flow/grade_133/grade.mk
+include $(ROOT)/flow/lp/lp.mk
 include $(ROOT)/flow/timing_classes.mk
 include $(ROOT)/flow/grade_133/checks.mk
+include $(ROOT)/flow/lp/checks.mk
 include $(ROOT)/flow/handoff.mk
 include $(ROOT)/scripts/checks.mk
 -include $(ROOT)/models/model.mk

@@ -1,0 +1,50 @@
+#==============================================================================
+# config_lp.mk    Layout settings of the power-recovered base, by stage
+#==============================================================================
+
+# The recovered base is the base revision's RTL at the base's 8.333 ns,
+# laid out again in the base's outline and pins for less workload power.
+# It takes the base's settings and changes those below (specification
+# section 13).
+include $(dir $(DESIGN_CONFIG))config.mk
+
+SIC_LP = $(SIC_ROOT)/flow/lp
+
+export SYNTH_NETLIST_FILES ?= $(SIC_ROOT)/build/lp/synth/batangas_sic.v
+
+# The kit's own SRAM views, as the 133 MHz grade takes them: the flow's
+# copies give the DOUT capacitance limit in farads, so that repair buffered
+# every DOUT net, twice at placement and once more at global route (576
+# nets in the base's logs).
+SIC_SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+export SLOW_LIB_FILES = $(SIC_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach sram,$(SIC_SRAMS),$(SIC_SRAM_LIBS)/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(SIC_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach sram,$(SIC_SRAMS),$(SIC_SRAM_LIBS)/$(sram)_fast_1p32V_m55C.lib)
+
+# The base's outline, given, as the grade does
+export SIC_DIE_SIZE = 2824.80 1765.26
+
+# Scan stitch, scan outputs gated by test_mode, spare cells
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SIC_LP)/place_hook.tcl
+
+# The repair hook after the tree reads these constraints: the base's, and
+# the test_mode path to scan_out[7] not timed. Synthesis and placement keep
+# the base's (flow/flow.mk), so the netlist is the base's.
+export SDC_FILE = $(SIC_ROOT)/constraints/flow_lp.sdc
+export SIC_SDC  = $(SDC_FILE)
+
+# DOUT registers at their pins and register-level gates at their
+# registers (the grade's script), then the base's tree; then the base's
+# repair with the recovered base's clock spacing rule and power recovery.
+export PRE_CTS_TCL  = $(SIC_LP)/clock_tree.tcl
+export POST_CTS_TCL = $(SIC_LP)/cts_repair.tcl
+
+# Power recovery after the tree's timing repair, on all paths with slack
+# above SIC_RECOVER_MARGIN (percent of them); 0 leaves it out. The margin
+# is the most that the fill, tied to ground, took from a class of paths
+# (0.482 ns on the detector outputs, run 18), so that recovery leaves every
+# class its own margin (design review PR-2). Timing repair keeps the base's
+# margins.
+export SIC_RECOVER_POWER  = 100
+export SIC_RECOVER_MARGIN = 0.5
