@@ -27,7 +27,7 @@ SIGNOFF_FLAGS ?= --release
 .DEFAULT_GOAL := all
 
 .PHONY: all lint bench model-test tables-check cases-check floorplan-check-fails \
-        signoff-function signoff-early signoff signoff-density grade-signoff own-checks ci
+        signoff-function signoff-early signoff signoff-density grade-signoff lp-signoff own-checks ci
 
 # -----------------------------------------------------------------------------
 # Everything that the committed files rebuild
@@ -125,6 +125,25 @@ signoff-density: scan-out-fix grade-layout
 grade-signoff: grade-layout handoff-grade
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/batangas_sic_133
 
+# The power-recovered base, which misses its power goal (signoff/pending)
+# and is not yet a release configuration: its whole sign-off without the
+# release bars, the density configuration on its filled GDS, and its own
+# checks, one after the other. The target fails if any of them did.
+LP_CONFIG = signoff/batangas_sic_lp.toml
+LP_SIGNOFF_FLAGS ?=
+
+lp-signoff: lp-layout handoff-lp scan-out-fix-base
+	@mkdir -p $(SIGNOFF_OUT); status=0; \
+	signoff run $(LP_CONFIG) $(LP_SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/batangas_sic_lp || status=1; \
+	$(call density_run,lp,lp) > $(SIGNOFF_OUT)/density_lp.log 2>&1 || status=1; tail -3 $(SIGNOFF_OUT)/density_lp.log; \
+	$(MAKE) --no-print-directory lp-own-checks || status=1; \
+	exit $$status
+
+.PHONY: lp-signoff lp-picture
+
+lp-picture: lp-layout
+	$(call routed_picture,$(LP_BUILD))
+
 # The own checks on the fixed base. The reset and scan checks must also
 # reject release 1.1's scan outputs, which follow the chain ends.
 FIX_CHECKS = $(MAKE) --no-print-directory -f $(ROOT)/scripts/checks.mk FLOW_BUILD=$(SCAN_FIX_BASE) \
@@ -164,4 +183,4 @@ grade-picture: grade-layout
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: model-test lint floorplan-check-fails signoff-function flow-ci equiv signoff-early
+ci: model-test lint floorplan-check-fails power-table-fails timing-classes-fails signoff-function flow-ci equiv signoff-early

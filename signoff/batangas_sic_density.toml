@@ -29,8 +29,8 @@ design   = "design.json"
 patience = 4
 
 [vars]
-revision = "base"   # base, narrow or grade_133
-layout   = "flow"   # the build folder: flow (base), narrow or grade_133
+revision = "base"   # base, narrow, grade_133 or lp
+layout   = "flow"   # the build folder: flow (base), narrow, grade_133 or lp
 
 [files]
 synth = "build/flow/synth/batangas_sic.v"

@@ -31,9 +31,9 @@ SLACK_CHECK = python3 $(LP_CHECKS_ROOT)/scripts/slack_check.py
 LP_BASE_CHECK_NAMES = scan scan-fails xprop clocks clocks-fails idle-power topmetal2 topmetal2-fails
 LP_CHECK_NAMES = floorplan floorplan-fails scan scan-fails xprop clocks clocks-fails sram-pins sram-pins-fails \
     fill fill-fails idle-power topmetal2 topmetal2-fails
-LP_CHECK_TARGETS = $(addprefix lp-check-,$(LP_CHECK_NAMES))
+LP_CHECK_TARGETS = $(addprefix lp-check-,$(LP_CHECK_NAMES)) power-table-fails
 
-.PHONY: lp-own-checks lp-check-stage $(LP_CHECK_TARGETS)
+.PHONY: lp-own-checks lp-check-stage $(LP_CHECK_TARGETS) power-table-fails
 
 #------------------------------------------------------------------------------
 # All checks
@@ -188,3 +188,24 @@ lp-check-fill-fails:
 
 lp-check-fill-short:
 	$(call grounded_fill,$(LP_BUILD)/final,$(LP_CHECK_BUILD)/fill_short,$(LP_BAD_SDC),$(LP_BAD_PERIOD))
+
+#------------------------------------------------------------------------------
+# Power tables
+#------------------------------------------------------------------------------
+
+# The power table script must stop on a table with another header, on a
+# row cut short and on an instance that the netlist does not hold.
+POWER_TABLE_CASES = $(LP_CHECKS_ROOT)/tests/cases/power_table
+
+power-table-fails:
+	mkdir -p $(LP_CHECK_BUILD)/power_table_bad
+	for case in bad_header short_row unknown_instance; do \
+	    ! python3 $(LP_CHECKS_ROOT)/scripts/power_table.py --instances $(POWER_TABLE_CASES)/$$case.tsv \
+	        --netlist $(POWER_TABLE_CASES)/netlist.v > $(LP_CHECK_BUILD)/power_table_bad/$$case.log 2>&1 \
+	        || { echo "FAIL: the power table script passed $$case.tsv"; exit 1; }; \
+	    cat $(LP_CHECK_BUILD)/power_table_bad/$$case.log; \
+	done
+	grep -q 'unexpected header' $(LP_CHECK_BUILD)/power_table_bad/bad_header.log
+	grep -q 'without six fields' $(LP_CHECK_BUILD)/power_table_bad/short_row.log
+	grep -q 'not in the netlist' $(LP_CHECK_BUILD)/power_table_bad/unknown_instance.log
+	@echo "PASS: the power table script refuses all three bad inputs"
