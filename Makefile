@@ -33,7 +33,7 @@ SIGNOFF_FLAGS ?= --release
 # Everything that the committed files rebuild
 # -----------------------------------------------------------------------------
 
-all: layout narrow-layout scan-out-fix grade-layout
+all: layout narrow-layout scan-out-fix grade-layout lp-layout
 
 # -----------------------------------------------------------------------------
 # RTL, model and bench

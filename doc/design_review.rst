@@ -132,3 +132,32 @@ released layouts. Its findings and their tests follow.
           released base 0.15 ns of setup, the grade's               to ground at 7.5 ns, setup and hold at least 0           on release 1.2 at 7.5 ns (runs 18 to 20)
           whole margin
    ====== ================================================ ======== ======================================================== ==========================================
+
+7 Power Recovery of the Base
+============================
+
+The plan of the power-recovered base (specification section 14) was
+reviewed once, against the requirements, the locked limits and the records
+of the released layouts. Its findings and their tests follow.
+
+.. table:: Findings on the power recovery
+
+   ====== ================================================ ======== ======================================================== ==========================================
+   Item   Finding                                          Severity Fix                                                      Test or run
+   ====== ================================================ ======== ======================================================== ==========================================
+   PR-1   The target leaves out the fixed register clock   high     The sign-off power check's group figures and             run 22: power by group, class, unit and
+          power: about 40 mW is fixed, and the cut is               per-instance table on release 1.2's base first, with a   net; the budget of 4 to 7 mW, stated
+          about 16% of the rest                                     figure on each means and any shortfall stated before     short of 10.9 mW before the layout runs;
+                                                                    layout work                                              run 23: 4.2 mW reached, goal missed
+   PR-2   The fill margin differs by class, not one        high     Every run judged on the grounded-fill timing by class;   run 22: margins by class of the base;
+          path's 0.15 ns                                            recovery only above 0.5 ns of setup slack                own check of the recovered base at slow
+                                                                                                                             and fast with the class margins, seen to
+                                                                                                                             fail at 7.5 ns and on run 23's layout g
+   PR-3   A shared hold delay at the source lands on S1    medium   Hold repair pin by pin, after the split, as the base's   own check of every SRAM input pin per
+          and cannot drive both bank columns                        repair does it; hold delays draw 0.1 mW in all           bank and S1's classes (run 24)
+   PR-4   The clock means are mostly spent, and padding    medium   The base's subtree balance kept; leaf drivers sized      own clock check at slow and fast, the
+          costs hold                                                down to ``inv_2`` at a routed slew of at most 108 ps;    sign-off clock slew and hold at fast
+                                                                    the clock nets spaced at the default width               (run 24); clock tree 18.70 to 14.61 mW
+   PR-5   A new route with the released fill rules breaks  medium   The grade's Metal3 fill rule, and the grounded-fill      density configuration on the recovered
+          Metal3 density                                            timing with that fill                                    base's filled GDS (run 24)
+   ====== ================================================ ======== ======================================================== ==========================================

@@ -28,7 +28,7 @@ south pins of the base, and is to differ from it only in buffering and
 sizing, which the frozen check of its sign-off tests (section 8). In run
 13 both revisions passed every check of the sign-off command, the IHP
 deck's extra rules included, except the kit's density rule on TopMetal2
-(TM2.c), which the block leaves to the chip (section 11). The release
+(TM2.c), which the block leaves to the chip (section 12). The release
 configurations run the deck's main rules, and the density rules run in a
 configuration of their own on the same filled GDS (section 2.4).
 
@@ -820,7 +820,68 @@ limit of the specification but the period are those of the base. The
 grade carries the fill of section 2.4, and its timing with the fill tied
 to ground is at least 0 at slow and fast (run 20).
 
-11 What Was Not Checked
+11 The Power-Recovered Base
+===========================
+
+The power-recovered base is the base revision laid out again for less
+workload power, from the same frozen RTL and the same 120 MHz constraints
+in every mode (Batangas-SIC Specification, section 14). It is a drop-in
+part for the base: the outline, ports, pins, pin order, supply pins and
+grid are those of sections 2 to 4, and the sign-off command's frozen check
+holds its ports, pin shapes, pin order and outline against release 1.2's
+base layout. It is not yet released: it misses its power goal, 97.9 mW,
+with 104.56 mW (run 23).
+
+11.1 What differs for the chip
+------------------------------
+
+The recovered base is a new layout of the base's own netlist, so its
+placement, clock tree, scan order and parasitics are its own, and the chip
+takes its views from ``handoff/lp`` (``make handoff-lp``, built into
+``build/handoff/lp``). The table gives the figures in which it differs from
+the base of release 1.2, each with its run.
+
+.. table:: The recovered base against the base of release 1.2
+
+   ===================================== ================ ================ ======
+   Figure                                Base 1.2         Recovered base   Run
+   ===================================== ================ ================ ======
+   Power, workload, typical              108.8 mW         104.6 mW         17, 24
+   Clock tree power                      18.70 mW         14.61 mW         22, 23
+   clk insertion delay, slow (own)       1.927 ns         2.249 ns         17, 24
+   clk insertion delay, fast (own)       0.870 ns         1.016 ns         17, 24
+   clk skew, slow, every sink (own)      0.365 ns         0.490 ns         17, 24
+   clk skew, fast (own)                  0.190 ns         0.247 ns         17, 24
+   Clock slew at registers, typical      118.65 ps        108 ps           17, 23
+   Idle standard-cell power (own)        1.819 mW         1.732 mW         24
+   Idle over full-load cell power        2.2%             2.2%             17, 24
+   Setup slack, slow                     +0.477 ns        +0.773 ns        17, 23
+   Hold slack, fast                      +0.061 ns        +0.060 ns        17, 23
+   Spare cells free                      739 of 756       756 of 756       17, 24
+   ===================================== ================ ================ ======
+
+The leaves of the clock tree are driven by smaller inverters, so the
+clock arrives later and spreads more: the mean arrival at the registers,
+which the port budgets count from, is that of the recovered base's own
+timing models. The DOUT registers of each bank stand at their SRAM's pins,
+as in the 133 MHz grade. The scan chains keep their ports, clocks and
+lengths, and their scan outputs are gated with ``test_mode`` by an AND gate
+per chain that the stitch placed; the flip-flops of each chain are ordered
+by their places in this layout, so test patterns are made for its own
+netlist. The 756 spare cells stand in the same nine groups as in the base,
+all of them free.
+
+11.2 What stays the same
+------------------------
+
+The function, the ports and their order on each edge, the pin shapes, the
+outline, the supply pins and grid, the resets and their rules (section 7),
+the modes and their constraints, and every limit of the specification are
+those of the base. The recovered base carries the fill of section 2.4 with
+the grade's Metal3 rule, and its timing with the fill tied to ground is
++0.739 ns of setup at slow and +0.069 ns of hold at fast (run 24).
+
+12 What Was Not Checked
 =======================
 
 The following were not checked, or were checked only in part.

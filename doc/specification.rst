@@ -697,3 +697,78 @@ fast of every bank's input pins before and after it repairs.
 The extraction leaves the metal fill out. The grade's filled layout must
 also meet setup at slow and hold at fast with the fill tied to ground at
 7.5 ns (design review SG-3), which an own check of the grade runs.
+
+14 Power-Recovered Base
+=======================
+
+The power-recovered base is the base revision laid out again for less
+workload power, from the frozen RTL and the same 120 MHz constraints in
+every mode. It is a drop-in part for the base in the chip's next stepping,
+with the base revision's outline, ports, pins and pin order, and every
+other target is that of the 120 MHz revisions. Its goal is the workload
+power of the sign-off command's power check (the workload run, its advance
+window, func mode, the typical corner) at most 97.9 mW, 10% below release
+1.2's base (108.786 mW). The narrowed revision and the 133 MHz grade stay
+as released.
+
+.. table:: What the recovered base changes
+
+   ======================== ==================================================================
+   Item                     Recovered base
+   ======================== ==================================================================
+   Clocks, modes, ports     as the base (section 7)
+   Synthesis                the base's own netlist, synthesized again from the same RTL and
+                            constraints (byte for byte the base's)
+   SRAM views               the kit's own Liberty of both SRAMs in the layout
+   DOUT registers           each placed at its own pin, as in the 133 MHz grade
+   Clock leaves             ``sg13g2_inv_2`` drives each leaf cluster, aimed at 180 ps at the
+                            registers; routed clock slew at most 108 ps at typical
+   Clock nets               double spacing at the default width, above the leaves and on them
+   Power recovery           after the tree's repair, above 0.5 ns of setup slack (it changed
+                            no cell in run 23: the repair had sized 7,576 cells down)
+   Scan outputs             each chain's end AND ``test_mode``, built in the stitch
+   Spare cells and fill     as in sections 8.5 and 8.6, Metal3 fill as in the grade
+   ======================== ==================================================================
+
+14.1 Where the power goes
+-------------------------
+
+Of release 1.2's 108.8 mW, 47.5 mW are the registers', 44.2 mW of it
+internal power on the clock pins of 8,738 scan flip-flops, 14.5 mW the
+nine SRAMs', 18.7 mW the clock tree's, 20.7 mW the synthesized logic's and
+7.4 mW that of the cells that the flow adds (run 22). About 63 mW is
+beyond layout: the registers, the SRAMs and the registers' clock pin load
+in the leaves. Synthesis for area gives the same netlist. The layout
+means reach about 4 mW, and the goal needs 10.9 mW.
+
+14.2 Clock tree
+---------------
+
+The leaves are the largest means. Each leaf cluster of up to eight
+registers is driven by ``sg13g2_inv_2``, which halves the input
+capacitance that the tree above drives, and the clock nets take double
+spacing at the default width, which lowers their coupling capacitance.
+The tree's balance, the subtree padding and the skew bound are the
+base's (sections 5.5 and 10.4), and the own clock check measures
+insertion delay and skew at slow and fast as for the base.
+
+14.3 Fill
+---------
+
+The extraction leaves the metal fill out. The recovered base's filled
+layout must meet setup at slow and hold at fast with the fill tied to
+ground, and its own check prints each class's margin (design review
+PR-2). Its layout keeps the DOUT move of the grade because without it one
+endpoint missed setup by 0.022 ns with the fill grounded (run 23).
+
+14.4 Open
+---------
+
+The power goal is not met: the recovered base draws 104.56 mW (run 23).
+The change that would meet it lies in the RTL: clock gates on the
+storage entries (the lanes' replica FIFO, the detector's response store,
+the symbol store, the descriptor start store and the writer's FIFO), whose
+registers draw 13.3 mW of internal power, about 10 mW of which would go
+(an estimate from the typical Liberty, no run). An RTL change needs a
+reason from a report, a review or a failing test (section 12); run 22 is
+that report.

@@ -46,6 +46,9 @@ Area is the synthesized standard-cell area without the 1.294 mm2 of macros.
    19    133 MHz grade layout    GDS           +0.262       0            +0.045       803 red.  0 route    0.987
    20    133 MHz grade sign-off  GDS           +0.264       0            +0.045       -         0          0.987
    21    release 1.3, grade      GDS           +0.264       0            +0.045       -         0, dens. 1 0.987
+   22    power, 1.2 base         GDS           +0.477       0            +0.064       -         -          0.984
+   23    power layout runs       GDS           +0.773       0            +0.060       498 red.  0 route    0.984
+   24    power-recovered base    GDS           +0.773       0            +0.060       -         see run    0.984
    ===== ======================= ============= ============ ============ ============ ========= ========== ===========
 
 Hold in run 03 is the worst at either corner with ideal clocks and no hold
@@ -71,3 +74,11 @@ Runs 19 and 20 time the grade at 7.5 ns, run 19 with the flow's own
 figures and run 20 with the sign-off command's. Run 21 is the release
 run of release 1.3, in which both 120 MHz revisions gave the figures of
 run 17.
+Run 22 measures release 1.2's base, unchanged, with the sign-off command's
+power check (108.79 mW) and sorts its power by class, unit and net, with
+the grounded-fill margin of each class of path. Run 23 gives the layout
+runs of the power-recovered base, each measured by the same power check;
+its row is the kept run f (104.56 mW), with the flow's own timing and the
+overflow of its first global route. Run 24 gives the sign-off of that
+layout (the command's figures) and the 133 MHz grade's deck with its
+extra rules.
