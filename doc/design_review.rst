@@ -153,8 +153,10 @@ of the released layouts. Its findings and their tests follow.
           path's 0.15 ns                                            recovery only above 0.5 ns of setup slack                own check of the recovered base at slow
                                                                                                                              and fast with the class margins, seen to
                                                                                                                              fail at 7.5 ns and on run 23's layout g
-   PR-3   A shared hold delay at the source lands on S1    medium   Hold repair pin by pin, after the split, as the base's   own check of every SRAM input pin per
-          and cannot drive both bank columns                        repair does it; hold delays draw 0.1 mW in all           bank and S1's classes (run 24)
+   PR-3   A shared hold delay at the source lands on S1    medium   The flow's hold repair as in the base, judged at every   own check of every SRAM input pin per
+          and cannot drive both bank columns                        SRAM input pin; S1 keeps +0.126 ns (A_DIN, strobes) and  bank and S1's classes with the fill
+                                                                    +0.163 ns (A_ADDR) of hold with the fill grounded; hold  grounded (run 24)
+                                                                    delays draw 0.10 mW in all
    PR-4   The clock means are mostly spent, and padding    medium   The base's subtree balance kept; leaf drivers sized      own clock check at slow and fast, the
           costs hold                                                down to ``inv_2`` at a routed slew of at most 108 ps;    sign-off clock slew and hold at fast
                                                                     the clock nets spaced at the default width               (run 24); clock tree 18.70 to 14.61 mW
