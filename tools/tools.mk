@@ -40,13 +40,17 @@ LAYOUT_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS) SIC_CTS_TOOL_ARGS
 # for each unit, beside the root.
 CTS_TOOL_ARGS = -max_skew 0.3 -no_gate_clones
 
-# The recovered base's leaves: sg13g2_inv_2 drives each leaf cluster, and
-# the leaves aim at 180 ps at the registers. The base's tree aimed at
-# 83.6 ps (the libraries' pace, its log's LPN-0154) and gave routed clock
-# slews of 38 ps (median) to 119 ps at typical, against the 150 ps limit;
-# an aim of 180 ps alone kept the leaves at inv_4 and inv_8 (run 23), and
-# inv_2 leaves gave 74 ps (median), 90 ps (99%) and 108 ps at most.
-LP_CTS_TOOL_ARGS = -max_skew 0.3 -no_gate_clones -max_slew 0.18 -sink_clustering_buffer sg13g2_inv_2
+# The recovered base's tree: sg13g2_inv_2 drives each leaf cluster, the
+# leaves aim at 180 ps at the registers, and the levels above them are
+# built of cells up to size 8. The base's tree aimed at 83.6 ps (the
+# libraries' pace, its log's LPN-0154) and gave routed clock slews of
+# 38 ps (median) to 119 ps at typical, against the 150 ps limit; an aim of
+# 180 ps alone kept the leaves at inv_4 and inv_8, inv_2 leaves gave 74 ps
+# (median) and 108 ps at most, and without the size-16 cells above them,
+# whose input capacitance loads each level above, the tree fell from
+# 14.61 to 13.60 mW (run 23).
+LP_CTS_TOOL_ARGS = -max_skew 0.3 -no_gate_clones -max_slew 0.18 -sink_clustering_buffer sg13g2_inv_2 \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 
 # The 133 MHz grade's designed DOUT skew takes about 0.2 ns of the 0.6 ns
 # limit, so its tree builder gets half the bound inside a subtree.
