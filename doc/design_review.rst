@@ -148,7 +148,7 @@ of the released layouts. Its findings and their tests follow.
    PR-1   The target leaves out the fixed register clock   high     The sign-off power check's group figures and             run 22: power by group, class, unit and
           power: about 40 mW is fixed, and the cut is               per-instance table on release 1.2's base first, with a   net; the budget of 4 to 7 mW, stated
           about 16% of the rest                                     figure on each means and any shortfall stated before     short of 10.9 mW before the layout runs;
-                                                                    layout work                                              run 23: 4.2 mW reached, goal missed
+                                                                    layout work                                              run 23: 5.2 mW reached, goal missed
    PR-2   The fill margin differs by class, not one        high     Every run judged on the grounded-fill timing by class;   run 22: margins by class of the base;
           path's 0.15 ns                                            recovery only above 0.5 ns of setup slack                own check of the recovered base at slow
                                                                                                                              and fast with the class margins, seen to
@@ -158,8 +158,8 @@ of the released layouts. Its findings and their tests follow.
                                                                     +0.163 ns (A_ADDR) of hold with the fill grounded; hold  grounded (run 24)
                                                                     delays draw 0.10 mW in all
    PR-4   The clock means are mostly spent, and padding    medium   The base's subtree balance kept; leaf drivers sized      own clock check at slow and fast, the
-          costs hold                                                down to ``inv_2`` at a routed slew of at most 108 ps;    sign-off clock slew and hold at fast
-                                                                    the clock nets spaced at the default width               (run 24); clock tree 18.70 to 14.61 mW
+          costs hold                                                down to ``inv_2``, cells up to size 8 above them; the    sign-off clock slew and hold at fast
+                                                                    clock nets spaced at the default width                   (run 24); clock tree 18.70 to 13.60 mW
    PR-5   A new route with the released fill rules breaks  medium   The grade's Metal3 fill rule, and the grounded-fill      density configuration on the recovered
           Metal3 density                                            timing with that fill                                    base's filled GDS (run 24)
    ====== ================================================ ======== ======================================================== ==========================================

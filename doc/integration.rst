@@ -830,7 +830,7 @@ part for the base: the outline, ports, pins, pin order, supply pins and
 grid are those of sections 2 to 4, and the sign-off command's frozen check
 holds its ports, pin shapes, pin order and outline against release 1.2's
 base layout. It is not yet released: it misses its power goal, 97.9 mW,
-with 104.56 mW (run 23).
+with 103.62 mW (runs 23 and 24).
 
 11.1 What differs for the chip
 ------------------------------
@@ -846,17 +846,18 @@ the base of release 1.2, each with its run.
    ===================================== ================ ================ ======
    Figure                                Base 1.2         Recovered base   Run
    ===================================== ================ ================ ======
-   Power, workload, typical              108.8 mW         104.6 mW         17, 24
-   Clock tree power                      18.70 mW         14.61 mW         22, 23
-   clk insertion delay, slow (own)       1.927 ns         2.249 ns         17, 24
-   clk insertion delay, fast (own)       0.870 ns         1.016 ns         17, 24
-   clk skew, slow, every sink (own)      0.365 ns         0.490 ns         17, 24
-   clk skew, fast (own)                  0.190 ns         0.247 ns         17, 24
-   Clock slew at registers, typical      118.65 ps        108 ps           17, 23
-   Idle standard-cell power (own)        1.819 mW         1.732 mW         24
+   Power, workload, typical              108.8 mW         103.6 mW         17, 24
+   Clock tree power (cell class)         18.70 mW         13.60 mW         22, 23
+   clk insertion delay, slow (own)       1.927 ns         2.342 ns         17, 24
+   clk insertion delay, fast (own)       0.870 ns         0.992 ns         17, 24
+   clk skew, slow, every sink (own)      0.365 ns         0.413 ns         17, 24
+   clk skew, fast (own)                  0.190 ns         0.206 ns         17, 24
+   Clock slew at registers, typical      118.65 ps        112.09 ps        17, 24
+   Idle standard-cell power (own)        1.819 mW         1.652 mW         24
    Idle over full-load cell power        2.2%             2.2%             17, 24
-   Setup slack, slow                     +0.477 ns        +0.773 ns        17, 23
-   Hold slack, fast                      +0.061 ns        +0.060 ns        17, 23
+   Static IR drop, worst rail (share)    0.058%           0.071%           17, 24
+   Setup slack, slow                     +0.477 ns        +0.722 ns        17, 24
+   Hold slack, fast                      +0.061 ns        +0.046 ns        17, 24
    Spare cells free                      739 of 756       756 of 756       17, 24
    ===================================== ================ ================ ======
 
@@ -879,7 +880,7 @@ outline, the supply pins and grid, the resets and their rules (section 7),
 the modes and their constraints, and every limit of the specification are
 those of the base. The recovered base carries the fill of section 2.4 with
 the grade's Metal3 rule, and its timing with the fill tied to ground is
-+0.739 ns of setup at slow and +0.069 ns of hold at fast (run 24).
++0.634 ns of setup at slow and +0.063 ns of hold at fast (run 24).
 
 12 What Was Not Checked
 =======================

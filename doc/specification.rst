@@ -722,7 +722,7 @@ as released.
    SRAM views               the kit's own Liberty of both SRAMs in the layout
    DOUT registers           each placed at its own pin, as in the 133 MHz grade
    Clock leaves             ``sg13g2_inv_2`` drives each leaf cluster, aimed at 180 ps at the
-                            registers; routed clock slew at most 108 ps at typical
+                            registers, and the levels above are built of cells up to size 8
    Clock nets               double spacing at the default width, above the leaves and on them
    Power recovery           after the tree's repair, above 0.5 ns of setup slack (it changed
                             no cell in run 23: the repair had sized 7,576 cells down)
@@ -739,14 +739,15 @@ nine SRAMs', 18.7 mW the clock tree's, 20.7 mW the synthesized logic's and
 7.4 mW that of the cells that the flow adds (run 22). About 63 mW is
 beyond layout: the registers, the SRAMs and the registers' clock pin load
 in the leaves. Synthesis for area gives the same netlist. The layout
-means reach about 4 mW, and the goal needs 10.9 mW.
+means reach about 5 mW, and the goal needs 10.9 mW.
 
 14.2 Clock tree
 ---------------
 
 The leaves are the largest means. Each leaf cluster of up to eight
 registers is driven by ``sg13g2_inv_2``, which halves the input
-capacitance that the tree above drives, and the clock nets take double
+capacitance that the tree above drives; the levels above the leaves are
+built of cells up to size 8 for the same reason; and the clock nets take double
 spacing at the default width, which lowers their coupling capacitance.
 The tree's balance, the subtree padding and the skew bound are the
 base's (sections 5.5 and 10.4), and the own clock check measures
@@ -764,7 +765,7 @@ endpoint missed setup by 0.022 ns with the fill grounded (run 23).
 14.4 Open
 ---------
 
-The power goal is not met: the recovered base draws 104.56 mW (run 23).
+The power goal is not met: the recovered base draws 103.62 mW (run 23).
 The change that would meet it lies in the RTL: clock gates on the
 storage entries (the lanes' replica FIFO, the detector's response store,
 the symbol store, the descriptor start store and the writer's FIFO), whose

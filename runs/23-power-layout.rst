@@ -2,9 +2,9 @@
 .. 23-power-layout.rst : layout runs of the power-recovered base
 .. ===========================================================================
 
-=============================================
+===============================================
 Run 23: Layout Runs of the Power-Recovered Base
-=============================================
+===============================================
 
 The recovered base is the base revision's RTL, synthesized again at
 8.333 ns by the project's synthesis step (``make lp-synth``; its netlist is
@@ -39,6 +39,7 @@ the worst hold at fast over func, shift and capture.
    e     107.145  47.694    20.739  16.774  7.163   0.131  14.475  +0.541    +0.070
    f     104.562  47.372    20.786  14.607  7.052   0.102  14.470  +0.773    +0.060
    g     -        -         -       -       -       -      -       +0.206    +0.049
+   h     103.618  47.427    20.878  13.603  6.968   0.097  14.473  +0.721    +0.047
    ===== ======== ========= ======= ======= ======= ====== ======= ========= =========
 
 \* The base's timing is the sign-off command's (run 17). Repair buffers
@@ -59,6 +60,7 @@ the table.
    d     1,566      8,302       581           1,157
    e     1,542      8,397       843           1,130
    f     1,829      8,405       554           1,324
+   h     1,860      8,371       761           1,380
    ===== ========== =========== ============= ============
 
 2. What Each Run Changed, and Why
@@ -128,31 +130,42 @@ with the fill tied to ground one endpoint missed setup by 0.022 ns
 (``u_writer.u_fifo.out_valid`` to ``u_arbiter.fill_q[12]``; the
 recovered base's own grounded-fill check, ``make lp-check-fill``, failed on
 it). Its power was not measured to the end (its build folder was rebuilt
-beside the measurement). The recovered base keeps run f's settings, which
-``flow/config_lp.mk`` and the tool arguments hold, and ``make lp-layout``
-rebuilds it in ``build/lp``.
+beside the measurement), and the DOUT move stays.
+
+**Run h** (the clock network, last try) built the levels above the leaves
+of cells up to size 8 (``-buf_list``): in run f the 67 ``buf_16`` and 77
+``inv_16`` above the leaves drew 4.1 of the 7.2 mW there, and their input
+capacitance loads each level above them. The levels above the leaves took
+93 ``buf_8`` and 227 ``inv_8`` instead, the tree fell to 13.603 mW
+(-1.00 mW against run f) and the workload power to 103.62 mW. The own
+clock check gave 2.342 / 0.992 ns of insertion delay and 0.413 / 0.206 ns
+of skew at slow and fast (run f: 2.249 / 1.016 ns and 0.490 / 0.247 ns),
+the routed clock slew at typical 71 ps median and 113 ps at most, and the
+grounded-fill check +0.634 ns of setup and +0.063 ns of hold. The
+recovered base keeps run h's settings, which ``flow/config_lp.mk`` and the
+tool arguments hold, and ``make lp-layout`` rebuilds it in ``build/lp``.
 
 3. What Limits the Figure
 =========================
 
-Run f reaches 104.56 mW, 4.22 mW (3.9%) below release 1.2's base and
-6.66 mW above the 97.9 mW goal. The goal is missed.
+Run h reaches 103.62 mW, 5.17 mW (4.8%) below release 1.2's base and
+5.72 mW above the 97.9 mW goal. The goal is missed.
 
-* Registers, 47.37 mW: internal power, almost all on the clock pins of
+* Registers, 47.43 mW: internal power, almost all on the clock pins of
   8,738 scan flip-flops behind the RTL's 31 gates (run 22). No layout step
   changes it.
 * SRAMs, 14.47 mW: the workload's accesses.
-* Synthesized logic, 20.79 mW: 98.8% of size 1, and synthesis for area
+* Synthesized logic, 20.88 mW: 98.8% of size 1, and synthesis for area
   gave the same netlist (run 22).
-* Repair buffers, 7.05 mW: the slew trees into the SRAM inputs (0.595 ns
+* Repair buffers, 6.97 mW: the slew trees into the SRAM inputs (0.595 ns
   limit) and the fanout trees of the kit's limit of 8 (the crossbar's
   select decodes, the DOUT registers' fanout to four lanes and the
-  detector). They fell by 0.23 mW.
-* Clock tree, 14.61 mW, of which about 4.4 mW is the registers' clock pin
+  detector). They fell by 0.31 mW.
+* Clock tree, 13.60 mW, of which about 4.4 mW is the registers' clock pin
   load.
 
-The means of section 13 gave 4.2 mW in all, within the 4 to 7 mW budgeted
-in run 22: the clock network 4.1 mW, the cells that the flow adds 0.2 mW,
+The means of section 13 gave 5.2 mW in all, within the 4 to 7 mW budgeted
+in run 22: the clock network 5.1 mW, the cells that the flow adds 0.3 mW,
 sizing none beyond the router's own repair, and the bus wire none
 measurable (the DOUT move added 0.3 mW and is kept for timing). The change
 that would close the gap lies in the RTL: clock gates on the storage
@@ -162,4 +175,4 @@ entries (run 22, about 10 mW by estimate).
 =====================================
 
 See run 24, which signs off the layout that ``make lp-layout`` builds with
-run f's settings.
+run h's settings.

@@ -47,8 +47,8 @@ Area is the synthesized standard-cell area without the 1.294 mm2 of macros.
    20    133 MHz grade sign-off  GDS           +0.264       0            +0.045       -         0          0.987
    21    release 1.3, grade      GDS           +0.264       0            +0.045       -         0, dens. 1 0.987
    22    power, 1.2 base         GDS           +0.477       0            +0.064       -         -          0.984
-   23    power layout runs       GDS           +0.773       0            +0.060       498 red.  0 route    0.984
-   24    power-recovered base    GDS           +0.773       0            +0.060       -         see run    0.984
+   23    power layout runs       GDS           +0.721       0            +0.047       878 red.  0 route    0.984
+   24    power-recovered base    GDS           +0.722       0            +0.046       -         see run    0.984
    ===== ======================= ============= ============ ============ ============ ========= ========== ===========
 
 Hold in run 03 is the worst at either corner with ideal clocks and no hold
@@ -78,7 +78,7 @@ Run 22 measures release 1.2's base, unchanged, with the sign-off command's
 power check (108.79 mW) and sorts its power by class, unit and net, with
 the grounded-fill margin of each class of path. Run 23 gives the layout
 runs of the power-recovered base, each measured by the same power check;
-its row is the kept run f (104.56 mW), with the flow's own timing and the
+its row is the kept run h (103.62 mW), with the flow's own timing and the
 overflow of its first global route. Run 24 gives the sign-off of that
 layout (the command's figures) and the 133 MHz grade's deck with its
 extra rules.
