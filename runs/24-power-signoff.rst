@@ -179,3 +179,29 @@ It ran 862 rules (the main rules and the six parts of the extra rules)
 with no marker, and the GDS matched the database. With run 20's record
 run, which passed every other check, the grade's record is complete. No
 marker needed a fix.
+
+5. The Deck and the Density Configuration on the Recovered Base
+===============================================================
+
+The density configuration ran on the recovered base's filled GDS
+(``signoff run signoff/batangas_sic_density.toml --only drc -j 2 -D
+revision=lp -D layout=lp``, 04:30 to 05:26, beside the other runs): 590
+rules with the density rules, the GDS equal to the database, and one
+marker, TM2.c, the open tool row that every revision shares (the block
+leaves TopMetal2 to the chip). Every other density rule passes, Metal3's
+M3.j among them, with the grade's Metal3 fill rule (design review PR-5).
+
+The deck with its extra rules on the recovered base's GDS (``signoff run
+signoff/batangas_sic_lp.toml --only drc -j 4``, 04:29 to 06:04, 95
+minutes, beside the other runs):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5693 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+It ran 862 rules (the main rules and the six parts of the extra rules)
+with no marker, and the GDS matched the database. With section 1, every
+check of the recovered base's sign-off has run: all pass but the power
+goal, which stands open.

@@ -48,7 +48,7 @@ Area is the synthesized standard-cell area without the 1.294 mm2 of macros.
    21    release 1.3, grade      GDS           +0.264       0            +0.045       -         0, dens. 1 0.987
    22    power, 1.2 base         GDS           +0.477       0            +0.064       -         -          0.984
    23    power layout runs       GDS           +0.721       0            +0.047       878 red.  0 route    0.984
-   24    power-recovered base    GDS           +0.722       0            +0.046       -         see run    0.984
+   24    power-recovered base    GDS           +0.722       0            +0.046       -         0, dens. 1 0.984
    ===== ======================= ============= ============ ============ ============ ========= ========== ===========
 
 Hold in run 03 is the worst at either corner with ideal clocks and no hold
