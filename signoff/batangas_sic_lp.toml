@@ -72,7 +72,7 @@ output_ns = [0.0, 2.0]
 # TM2.c holds TopMetal2, the chip's layer by the specification's layer rule,
 # to 25% over the block's outline: they run on this same filled GDS in the
 # density configuration (signoff/batangas_sic_density.toml), which make
-# signoff runs for both revisions.
+# lp-signoff runs on the recovered base (-D revision=lp -D layout=lp).
 
 [decks]
 extra_rules = true
