@@ -66,19 +66,17 @@ modes     = ["func"]
 output_ns = [0.0, 2.0]
 
 # Decks
-# The kit's main rules run in every run. The extra rules are left out, as a
-# release leaves them out above 10,000 cells (they take over an hour on one
-# core for this die), and make signoff runs the recovered base at the
-# release bars beside the other release configurations. They ran to their end on this layout in run 24 (862 rules,
-# no marker); set extra_rules = true for such a run. The density rules judge
-# a filled chip, and their TM2.c holds TopMetal2, the chip's layer by the
-# specification's layer rule, to 25% over the block's outline: they run on
-# this same filled GDS in the density configuration
+# The kit's main rules run in every run, and the extra rules in every run but
+# a release, which leaves them out above 10,000 cells (they take over an hour
+# on one core for this die), as in the base's configuration. The density
+# rules judge a filled chip, and their TM2.c holds TopMetal2, the chip's
+# layer by the specification's layer rule, to 25% over the block's outline:
+# they run on this same filled GDS in the density configuration
 # (signoff/batangas_sic_density.toml), which make signoff and make
 # lp-signoff run on the recovered base (-D revision=lp -D layout=lp).
 
 [decks]
-extra_rules = false
+extra_rules = true
 density     = false
 
 # Memories
