@@ -76,11 +76,13 @@ signoff-function:
 # Both revisions to GDS with the scan output fix of release 1.2, the
 # 133 MHz grade and the power-recovered base, the whole sign-off of each in
 # turn at the release bars, and the project's own checks on each beside
-# them on the remaining cores. Beside them too run the
-# density rules, in their own configuration on the filled GDS of each (drc
-# only, one or two cores each), which fail the target on any broken rule
-# that signoff/pending does not hold open, and the narrowed revision's
-# comparison with the base (frozen only). Every step runs, and the target
+# them on the remaining cores, with the narrowed revision's comparison with
+# the base (frozen only). After the four sign-offs run the density rules, in
+# their own configuration on the filled GDS of each (drc only, two cores
+# each, the four side by side), which fail the target on any broken rule
+# that signoff/pending does not hold open. Beside a whole sign-off, four
+# density runs filled the machine's 47 GB and the kernel stopped the base's
+# sign-off, so they wait for the sign-offs. Every step runs, and the target
 # fails if any of them did.
 SIGNOFF_JOBS ?= 10
 DENSITY_CONFIG = signoff/batangas_sic_density.toml
@@ -98,6 +100,12 @@ signoff: scan-out-fix handoff pictures lp-picture
 	  echo "OWN CHECKS: base exit $$base, narrowed exit $$narrow, grade exit $$grade, recovered base exit $$lp"; \
 	  [ $$base -eq 0 ] && [ $$narrow -eq 0 ] && [ $$grade -eq 0 ] && [ $$lp -eq 0 ]; } \
 	    > $(SIGNOFF_OUT)/own_checks.log 2>&1 & checks=$$!; \
+	{ signoff run $(RELATION_CONFIG) --only frozen -j 2 --out $(SIGNOFF_OUT)/batangas_sic_narrow_base; code=$$?; \
+	  echo "NARROWED AGAINST BASE: exit $$code"; exit $$code; } > $(SIGNOFF_OUT)/relation.log 2>&1 & relation=$$!; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/batangas_sic || status=1; \
+	signoff run $(NARROW_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/batangas_sic_narrow || status=1; \
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/batangas_sic_133 || status=1; \
+	signoff run $(LP_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/batangas_sic_lp || status=1; \
 	{ $(call density_run,base,scan_out/base); code=$$?; echo "DENSITY: base exit $$code"; exit $$code; } \
 	    > $(SIGNOFF_OUT)/density_base.log 2>&1 & density_base=$$!; \
 	{ $(call density_run,narrow,scan_out/narrow); code=$$?; echo "DENSITY: narrowed exit $$code"; exit $$code; } \
@@ -106,12 +114,6 @@ signoff: scan-out-fix handoff pictures lp-picture
 	    > $(SIGNOFF_OUT)/density_grade_133.log 2>&1 & density_grade=$$!; \
 	{ $(call density_run,lp,lp); code=$$?; echo "DENSITY: recovered base exit $$code"; exit $$code; } \
 	    > $(SIGNOFF_OUT)/density_lp.log 2>&1 & density_lp=$$!; \
-	{ signoff run $(RELATION_CONFIG) --only frozen -j 2 --out $(SIGNOFF_OUT)/batangas_sic_narrow_base; code=$$?; \
-	  echo "NARROWED AGAINST BASE: exit $$code"; exit $$code; } > $(SIGNOFF_OUT)/relation.log 2>&1 & relation=$$!; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/batangas_sic || status=1; \
-	signoff run $(NARROW_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/batangas_sic_narrow || status=1; \
-	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/batangas_sic_133 || status=1; \
-	signoff run $(LP_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/batangas_sic_lp || status=1; \
 	wait $$checks || status=1; \
 	wait $$density_base || status=1; \
 	wait $$density_narrow || status=1; \
