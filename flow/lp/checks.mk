@@ -26,7 +26,7 @@ LP_PARASITICS = $(if $(findstring groute,$(LP_ODB)),global_routing,placement)
 LP_BASE_CHECKS = $(MAKE) --no-print-directory -f $(LP_CHECKS_ROOT)/scripts/checks.mk \
     FLOW_BUILD=$(LP_BUILD) CHECK_BUILD=$(LP_CHECK_BUILD) CHECK_SDC=$(LP_SDC) SCAN_SHIFT_FLAGS=--gated
 
-SLACK_CHECK = python3 $(LP_CHECKS_ROOT)/scripts/slack_check.py
+LP_SLACK_CHECK = python3 $(LP_CHECKS_ROOT)/scripts/slack_check.py
 
 LP_BASE_CHECK_NAMES = scan scan-fails xprop clocks clocks-fails idle-power topmetal2 topmetal2-fails
 LP_CHECK_NAMES = floorplan floorplan-fails scan scan-fails xprop clocks clocks-fails sram-pins sram-pins-fails \
@@ -104,31 +104,31 @@ $(addprefix lp-check-,$(LP_BASE_CHECK_NAMES)): lp-check-%: lp-check-stage
 # Bank SRAM input pins
 #------------------------------------------------------------------------------
 
-PINS_BUILD = $(LP_CHECK_BUILD)/sram_pins
+LP_PINS_BUILD = $(LP_CHECK_BUILD)/sram_pins
 
 # $(1) corner, $(2) check
-define pins_session
+define lp_pins_session
 	SIC_ODB=$(LP_ODB) SIC_SPEF=$(subst CORNER,$(1),$(LP_SPEF)) SIC_PARASITICS=$(LP_PARASITICS) \
-	SIC_CORNER=$(1) SIC_CHECK=$(2) SIC_SDC=$(LP_SDC) SIC_CLASSES_OUT=$(PINS_BUILD)/func_$(2).txt \
-	SIC_BANKS_OUT=$(PINS_BUILD)/func_banks_$(2).txt \
-	    $(call layout_script,$(LP_CHECKS_ROOT)/flow/timing_classes.tcl) > $(PINS_BUILD)/func_$(2).log 2>&1 \
-	    || { tail -20 $(PINS_BUILD)/func_$(2).log; exit 1; }
-	grep -h '^  classes ' $(PINS_BUILD)/func_$(2).log
+	SIC_CORNER=$(1) SIC_CHECK=$(2) SIC_SDC=$(LP_SDC) SIC_CLASSES_OUT=$(LP_PINS_BUILD)/func_$(2).txt \
+	SIC_BANKS_OUT=$(LP_PINS_BUILD)/func_banks_$(2).txt \
+	    $(call layout_script,$(LP_CHECKS_ROOT)/flow/timing_classes.tcl) > $(LP_PINS_BUILD)/func_$(2).log 2>&1 \
+	    || { tail -20 $(LP_PINS_BUILD)/func_$(2).log; exit 1; }
+	grep -h '^  classes ' $(LP_PINS_BUILD)/func_$(2).log
 endef
 
 lp-check-sram-pins: lp-check-stage
-	rm -rf $(PINS_BUILD)
-	mkdir -p $(PINS_BUILD)
-	$(call pins_session,slow,setup)
-	$(call pins_session,fast,hold)
-	$(SLACK_CHECK) banks --setup $(PINS_BUILD)/func_banks_setup.txt --hold $(PINS_BUILD)/func_banks_hold.txt
+	rm -rf $(LP_PINS_BUILD)
+	mkdir -p $(LP_PINS_BUILD)
+	$(call lp_pins_session,slow,setup)
+	$(call lp_pins_session,fast,hold)
+	$(LP_SLACK_CHECK) banks --setup $(LP_PINS_BUILD)/func_banks_setup.txt --hold $(LP_PINS_BUILD)/func_banks_hold.txt
 
 # A hold table with one short pin class must fail.
-PINS_CASES = $(LP_CHECKS_ROOT)/tests/cases/sram_pins
+LP_PINS_CASES = $(LP_CHECKS_ROOT)/tests/cases/sram_pins
 
 lp-check-sram-pins-fails:
 	mkdir -p $(LP_CHECK_BUILD)/sram_pins_bad
-	! $(SLACK_CHECK) banks --setup $(PINS_CASES)/setup.txt --hold $(PINS_CASES)/hold_negative.txt \
+	! $(LP_SLACK_CHECK) banks --setup $(LP_PINS_CASES)/setup.txt --hold $(LP_PINS_CASES)/hold_negative.txt \
 	    > $(LP_CHECK_BUILD)/sram_pins_bad/check.log
 	grep -e '^FAIL: bank 5 A_DIN: hold slack -0.021 ns' -e '^SRAM PINS FAIL' $(LP_CHECK_BUILD)/sram_pins_bad/check.log
 	@echo "PASS: the SRAM pin check rejects the negative hold row"
@@ -144,7 +144,7 @@ lp-check-sram-pins-fails:
 # setup slack and 0.3 ns of hold slack, and sorted by class, so that each
 # class shows its own margin.
 # $(1) final folder, $(2) output folder, $(3) func SDC, $(4) its period
-define grounded_fill
+define lp_grounded_fill
 	@test -f $(1)/batangas_sic.odb || { echo "GROUNDED FILL FAIL: no routed final database in $(1)"; exit 1; }
 	$(MAKE) --no-print-directory -f $(LP_CHECKS_ROOT)/flow/timing_classes.mk CLASSES_ODB=$(1)/batangas_sic.odb \
 	    CLASSES_FILL_OUT=$(2) CLASSES_FILL_SDCS=$(3) timing-classes-fill > $(2).log 2>&1 \
@@ -152,7 +152,7 @@ define grounded_fill
 	grep -e '^Fill shapes tied to VSS' -e '^  final ' $(2).log
 	grep -q '^Fill shapes tied to VSS: [1-9]' $(2)/fill_ground.log \
 	    || { echo "GROUNDED FILL FAIL: the layout carries no metal fill"; exit 1; }
-	$(SLACK_CHECK) worst --setup $(2)/func_setup.txt --hold $(2)/func_hold.txt --period $(4) \
+	$(LP_SLACK_CHECK) worst --setup $(2)/func_setup.txt --hold $(2)/func_hold.txt --period $(4) \
 	    --label "grounded fill"
 	for check in "slow setup 1.0" "fast hold 0.3"; do set -- $$check; \
 	    SIC_ODB=$(1)/batangas_sic.odb SIC_SPEF=$(2)/batangas_sic_$$1.spef SIC_CORNER=$$1 SIC_CHECK=$$2 \
@@ -168,7 +168,7 @@ TIMING_CLASSES_SORT = python3 $(LP_CHECKS_ROOT)/scripts/timing_classes.py
 
 lp-check-fill:
 	mkdir -p $(LP_CHECK_BUILD)
-	$(call grounded_fill,$(LP_BUILD)/final,$(LP_CHECK_BUILD)/fill,$(LP_SDC),$(LP_PERIOD))
+	$(call lp_grounded_fill,$(LP_BUILD)/final,$(LP_CHECK_BUILD)/fill,$(LP_SDC),$(LP_PERIOD))
 
 # The recovered base, built for 8.333 ns, misses 7.5 ns with the fill
 # grounded.
@@ -187,7 +187,7 @@ lp-check-fill-fails:
 .PHONY: lp-check-fill-short
 
 lp-check-fill-short:
-	$(call grounded_fill,$(LP_BUILD)/final,$(LP_CHECK_BUILD)/fill_short,$(LP_BAD_SDC),$(LP_BAD_PERIOD))
+	$(call lp_grounded_fill,$(LP_BUILD)/final,$(LP_CHECK_BUILD)/fill_short,$(LP_BAD_SDC),$(LP_BAD_PERIOD))
 
 #------------------------------------------------------------------------------
 # Power tables
