@@ -146,20 +146,24 @@ of the released layouts. Its findings and their tests follow.
    Item   Finding                                          Severity Fix                                                      Test or run
    ====== ================================================ ======== ======================================================== ==========================================
    PR-1   The target leaves out the fixed register clock   high     The sign-off power check's group figures and             run 22: power by group, class, unit and
-          power: about 40 mW is fixed, and the cut is               per-instance table on release 1.2's base first, with a   net; the budget of 4 to 7 mW, stated
-          about 16% of the rest                                     figure on each means and any shortfall stated before     short of 10.9 mW before the layout runs;
-                                                                    layout work                                              run 23: 5.2 mW reached, goal missed
-   PR-2   The fill margin differs by class, not one        high     Every run judged on the grounded-fill timing by class;   run 22: margins by class of the base;
-          path's 0.15 ns                                            recovery only above 0.5 ns of setup slack                own check of the recovered base at slow
-                                                                                                                             and fast with the class margins, seen to
-                                                                                                                             fail at 7.5 ns and on run 23's layout g
-   PR-3   A shared hold delay at the source lands on S1    medium   The flow's hold repair as in the base, judged at every   own check of every SRAM input pin per
-          and cannot drive both bank columns                        SRAM input pin; S1 keeps +0.126 ns (A_DIN, strobes) and  bank and S1's classes with the fill
-                                                                    +0.163 ns (A_ADDR) of hold with the fill grounded; hold  grounded (run 24)
-                                                                    delays draw 0.10 mW in all
-   PR-4   The clock means are mostly spent, and padding    medium   The base's subtree balance kept; leaf drivers sized      own clock check at slow and fast, the
-          costs hold                                                down to ``inv_2``, cells up to size 8 above them; the    sign-off clock slew and hold at fast
-                                                                    clock nets spaced at the default width                   (run 24); clock tree 18.70 to 13.60 mW
+          power: about 40 mW is fixed, and the cut is               per-instance table on release 1.2's base first, with a   net; the budget of 4 to 7 mW, stated short
+          about 16% of the rest                                     figure on each means and any shortfall stated before     of 10.9 mW before the layout runs; run 23:
+                                                                    layout work                                              5.2 mW by layout; run 25: synthesis clock
+                                                                                                                             gates, 88.01 mW, goal met
+   PR-2   The fill margin differs by class, not one path's high     Every run judged on the grounded-fill timing by class;   run 22: margins by class of the base; own
+          0.15 ns                                                   recovery only above 0.5 ns of setup slack                check of the recovered base at slow and
+                                                                                                                             fast with the class margins, seen to fail
+                                                                                                                             at 7.5 ns and on run 23's layout g; +0.342
+                                                                                                                             and +0.069 ns (run 26)
+   PR-3   A shared hold delay at the source lands on S1    medium   The flow's hold repair as in the base, judged at every   own check of every SRAM input pin per bank
+          and cannot drive both bank columns                        SRAM input pin; S1 keeps +0.114 ns (A_DIN, strobes) and  and S1's classes with the fill grounded
+                                                                    +0.160 ns (A_ADDR) of hold with the fill grounded        (runs 24, 26)
+   PR-4   The clock means are mostly spent, and padding    medium   Leaf drivers sized down to ``inv_2``, cells up to size 8 own clock check at slow and fast, the
+          costs hold                                                above them, the clock nets spaced at the default width;  sign-off clock slew and hold at fast (runs
+                                                                    with synthesis's gates the tree is built through every   24, 25, 26); a tree built per gate failed
+                                                                    gate and only the unit and bank gates are padded, so the the own check (skew 1.244 ns, run 25);
+                                                                    base's subtree balance is not kept: skew 0.513 ns at     hold at fast +0.056 ns
+                                                                    slow against the base's 0.365
    PR-5   A new route with the released fill rules breaks  medium   The grade's Metal3 fill rule, and the grounded-fill      density configuration on the recovered
-          Metal3 density                                            timing with that fill                                    base's filled GDS (run 24)
+          Metal3 density                                            timing with that fill                                    base's filled GDS (runs 24, 26)
    ====== ================================================ ======== ======================================================== ==========================================

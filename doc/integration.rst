@@ -823,54 +823,70 @@ to ground is at least 0 at slow and fast (run 20).
 11 The Power-Recovered Base
 ===========================
 
-The power-recovered base is the base revision laid out again for less
-workload power, from the same frozen RTL and the same 120 MHz constraints
-in every mode (Batangas-SIC Specification, section 14). It is a drop-in
-part for the base: the outline, ports, pins, pin order, supply pins and
-grid are those of sections 2 to 4, and the sign-off command's frozen check
-holds its ports, pin shapes, pin order and outline against release 1.2's
-base layout. It is not yet released: it misses its power goal, 97.9 mW,
-with 103.62 mW (runs 23 and 24).
+The power-recovered base is the base revision synthesized and laid out
+again for less workload power, from the same frozen RTL and the same
+120 MHz constraints in every mode (Batangas-SIC Specification, section 14).
+It is a drop-in part for the base: the outline, ports, pins, pin order,
+supply pins and grid are those of sections 2 to 4, and the sign-off
+command's frozen check holds its ports, pin shapes, pin order and outline
+against release 1.2's base layout. It draws 88.01 mW over the workload
+against its goal of 97.9 mW and release 1.2's base's 108.79 mW, and it is
+released in release 1.4 (runs 25 and 26).
 
 11.1 What differs for the chip
 ------------------------------
 
-The recovered base is a new layout of the base's own netlist, so its
-placement, clock tree, scan order and parasitics are its own, and the chip
-takes its views from ``handoff/lp`` (``make handoff-lp``, built into
-``build/handoff/lp``). The table gives the figures in which it differs from
-the base of release 1.2, each with its run.
+The recovered base has a netlist of its own. Synthesis maps every register
+enable that at least 32 bits share to clock gates (612 inferred
+``sg13g2_slgcp_1`` of at most eight registers each, over 4,772 bits)
+instead of enable multiplexers, so it has 56,458 synthesized cells against
+the base's 67,710; its placement, clock tree, scan order and parasitics
+are its own too. The chip takes its views from ``handoff/lp`` (``make
+handoff-lp``, built into ``build/handoff/lp``): the abstract, the timing
+models at slow, typical and fast and the SDC of each mode and corner,
+which the sign-off command's rebuilt check holds equal to the built ones
+and whose model and SDC checks pass (216 of 216 arcs, 9 of 9 cases). The
+table gives the figures in which it differs from the base of release 1.2,
+each with its run.
 
 .. table:: The recovered base against the base of release 1.2
 
    ===================================== ================ ================ ======
    Figure                                Base 1.2         Recovered base   Run
    ===================================== ================ ================ ======
-   Power, workload, typical              108.8 mW         103.6 mW         17, 24
-   Clock tree power (cell class)         18.70 mW         13.60 mW         22, 23
-   clk insertion delay, slow (own)       1.927 ns         2.342 ns         17, 24
-   clk insertion delay, fast (own)       0.870 ns         0.992 ns         17, 24
-   clk skew, slow, every sink (own)      0.365 ns         0.413 ns         17, 24
-   clk skew, fast (own)                  0.190 ns         0.206 ns         17, 24
-   Clock slew at registers, typical      118.65 ps        112.09 ps        17, 24
-   Idle standard-cell power (own)        1.819 mW         1.652 mW         24
-   Idle over full-load cell power        2.2%             2.2%             17, 24
-   Static IR drop, worst rail (share)    0.058%           0.071%           17, 24
-   Setup slack, slow                     +0.477 ns        +0.722 ns        17, 24
-   Hold slack, fast                      +0.061 ns        +0.046 ns        17, 24
-   Spare cells free                      739 of 756       756 of 756       17, 24
+   Power, workload, typical              108.8 mW         88.0 mW          17, 26
+   Clock tree power (cell class)         18.70 mW         10.46 mW         22, 26
+   clk insertion delay, slow (own)       1.927 ns         2.430 ns         17, 26
+   clk insertion delay, fast (own)       0.870 ns         1.039 ns         17, 26
+   clk skew, slow, every sink (own)      0.365 ns         0.513 ns         17, 26
+   clk skew, fast (own)                  0.190 ns         0.230 ns         17, 26
+   Clock slew at registers, typical      118.65 ps        107.66 ps        17, 26
+   Idle standard-cell power (own)        1.819 mW         1.506 mW         17, 26
+   Idle over full-load cell power        2.2%             2.4%             17, 26
+   Static IR drop, worst rail (share)    0.058%           0.065%           17, 26
+   Setup slack, slow                     +0.477 ns        +0.402 ns        17, 26
+   Hold slack, fast                      +0.061 ns        +0.056 ns        17, 26
+   Synthesized cells                     67,710           56,458           17, 26
+   Spare cells free                      739 of 756       756 of 756       17, 26
    ===================================== ================ ================ ======
 
-The leaves of the clock tree are driven by smaller inverters, so the
-clock arrives later and spreads more: the mean arrival at the registers,
-which the port budgets count from, is that of the recovered base's own
-timing models. The DOUT registers of each bank stand at their SRAM's pins,
-as in the 133 MHz grade. The scan chains keep their ports, clocks and
-lengths, and their scan outputs are gated with ``test_mode`` by an AND gate
-per chain that the stitch placed; the flip-flops of each chain are ordered
-by their places in this layout, so test patterns are made for its own
-netlist. The 756 spare cells stand in the same nine groups as in the base,
-all of them free.
+The clock arrives later and spreads more: the leaves are driven by
+smaller inverters, and the tree now runs through 628 clock gates (the
+RTL's 16 unit and bank gates and synthesis's 612), whose branches the tree
+builder balances against the rest. The mean arrival at the registers, which the port
+budgets count from, is that of the recovered base's own timing models. The
+idle ratio rises a little because the workload's full-load power falls
+more than the idle power. The DOUT registers of each bank stand at their
+SRAM's pins, as in the 133 MHz grade. The scan chains keep their ports,
+clocks and lengths, and their scan outputs are gated with ``test_mode`` by
+an AND gate per chain that the stitch placed; the flip-flops of each chain
+are ordered by their places in this layout, and the netlist is new, so
+test patterns are made for its own netlist. The scan step ties each
+inferred gate's test enable to ``scan_en``, so every register shifts
+(the own scan check flushes all eight chains, 8,738 flip-flops); in
+capture the gates follow their enables, as in func mode. The 756 spare
+cells stand in the same nine groups as in the base, all of them
+free.
 
 11.2 What stays the same
 ------------------------
@@ -880,7 +896,7 @@ outline, the supply pins and grid, the resets and their rules (section 7),
 the modes and their constraints, and every limit of the specification are
 those of the base. The recovered base carries the fill of section 2.4 with
 the grade's Metal3 rule, and its timing with the fill tied to ground is
-+0.634 ns of setup at slow and +0.063 ns of hold at fast (run 24).
++0.342 ns of setup at slow and +0.069 ns of hold at fast (run 26).
 
 12 What Was Not Checked
 =======================
@@ -901,6 +917,10 @@ The following were not checked, or were checked only in part.
   the main rules; the density rules run beside them in the density
   configuration. The extra rules ran in the record runs of runs 13 and
   16.
+* The recovered base's deck with its extra rules ran beside its release
+  run, not alone on the machine (run 26), and the flow's timing of it with
+  the fill tied to ground counts two slew violations at slow, which its
+  own grounded-fill check, judging slack only, does not fail on.
 * The SPEF and the sign-off timing leave the fill out. Its effect on
   timing was bounded with the fill tied to ground (section 2.4, run 12).
 * The SRAMs are black boxes in DRC and LVS, and their views are those of

@@ -717,8 +717,12 @@ as released.
    Item                     Recovered base
    ======================== ==================================================================
    Clocks, modes, ports     as the base (section 7)
-   Synthesis                the base's own netlist, synthesized again from the same RTL and
-                            constraints (byte for byte the base's)
+   Synthesis                the same RTL synthesized again with a clock gate on every register
+                            enable that at least 32 bits share (612 inferred ``sg13g2_slgcp_1``
+                            of at most eight registers each, 4,772 bits), under the layout
+                            constraints less the raw reset ports' exceptions
+   Clock tree               built from the clock sources through every gate; the subtree
+                            padding pads only the unit and bank gates and the register branch
    SRAM views               the kit's own Liberty of both SRAMs in the layout
    DOUT registers           each placed at its own pin, as in the 133 MHz grade
    Clock leaves             ``sg13g2_inv_2`` drives each leaf cluster, aimed at 180 ps at the
@@ -739,7 +743,10 @@ nine SRAMs', 18.7 mW the clock tree's, 20.7 mW the synthesized logic's and
 7.4 mW that of the cells that the flow adds (run 22). About 63 mW is
 beyond layout: the registers, the SRAMs and the registers' clock pin load
 in the leaves. Synthesis for area gives the same netlist. The layout
-means reach about 5 mW, and the goal needs 10.9 mW.
+means reached 5.2 mW (run 23), and the goal needs 10.9 mW. Clock gates that
+synthesis infers on the register enables that the RTL already has, the
+storage entries first, stop the clock pins of registers that hold, and
+take the registers' power down by about 16 mW (run 25).
 
 14.2 Clock tree
 ---------------
@@ -749,9 +756,17 @@ registers is driven by ``sg13g2_inv_2``, which halves the input
 capacitance that the tree above drives; the levels above the leaves are
 built of cells up to size 8 for the same reason; and the clock nets take double
 spacing at the default width, which lowers their coupling capacitance.
-The tree's balance, the subtree padding and the skew bound are the
-base's (sections 5.5 and 10.4), and the own clock check measures
-insertion delay and skew at slow and fast as for the base.
+The skew bound is the base's (sections 5.5 and 10.4), and the own clock
+check measures insertion delay and skew at slow and fast as for the base.
+With the inferred gates below the unit gates, a tree built net by net
+below each gate, as the base's is, left each unit's own registers about
+1 ns before those behind its inferred gates at slow, which the subtree
+padding cannot mend (insertion delay 2.833 ns and skew 1.244 ns, run 25).
+The tree builder therefore builds from the clock sources through every
+gate and balances the branches behind the gates against the rest of the
+tree, and the subtree padding pads only the unit and bank gates and the
+register branch. The skew at slow rises from the base's 0.365 ns to
+0.513 ns within the 0.6 ns bound, and hold at fast keeps +0.056 ns.
 
 14.3 Fill
 ---------
@@ -762,14 +777,12 @@ ground, and its own check prints each class's margin (design review
 PR-2). Its layout keeps the DOUT move of the grade because without it one
 endpoint missed setup by 0.022 ns with the fill grounded (run 23).
 
-14.4 Open
----------
+14.4 Result
+-----------
 
-The power goal is not met: the recovered base draws 103.62 mW (run 23).
-The change that would meet it lies in the RTL: clock gates on the
-storage entries (the lanes' replica FIFO, the detector's response store,
-the symbol store, the descriptor start store and the writer's FIFO), whose
-registers draw 13.3 mW of internal power, about 10 mW of which would go
-(an estimate from the typical Liberty, no run). An RTL change needs a
-reason from a report, a review or a failing test (section 12); run 22 is
-that report.
+The power goal is met: the recovered base draws 88.01 mW (run 25). The
+change that run 22 named in the RTL, clock gates on the storage entries,
+was made by synthesis from the RTL's own write enables, so the RTL stays
+the base's; the synthesized netlist is new (56,458 cells against the
+base's 67,710), and the RTL check proves it against the RTL as for the
+base.

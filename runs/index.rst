@@ -49,6 +49,8 @@ Area is the synthesized standard-cell area without the 1.294 mm2 of macros.
    22    power, 1.2 base         GDS           +0.477       0            +0.064       -         -          0.984
    23    power layout runs       GDS           +0.721       0            +0.047       878 red.  0 route    0.984
    24    power-recovered base    GDS           +0.722       0            +0.046       -         0, dens. 1 0.984
+   25    synthesis clock gates   GDS           +0.402       0            +0.056       607 red.  0 route    0.903
+   26    release 1.4, rec. base  GDS           +0.402       0            +0.056       -         0, dens. 1 0.903
    ===== ======================= ============= ============ ============ ============ ========= ========== ===========
 
 Hold in run 03 is the worst at either corner with ideal clocks and no hold
@@ -81,4 +83,9 @@ runs of the power-recovered base, each measured by the same power check;
 its row is the kept run h (103.62 mW), with the flow's own timing and the
 overflow of its first global route. Run 24 gives the sign-off of that
 layout (the command's figures) and the 133 MHz grade's deck with its
-extra rules.
+extra rules. Run 25 synthesizes the recovered base again with clock gates
+on its wide register enables and builds its tree through every gate
+(88.01 mW); its timing is the sign-off command's, its overflow that of its
+first global route, and its area the new netlist's. Run 26 is the release
+run of release 1.4, in which all four release configurations passed at
+the release bars and the recovered base gave run 25's figures.
