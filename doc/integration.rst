@@ -917,10 +917,9 @@ The following were not checked, or were checked only in part.
   the main rules; the density rules run beside them in the density
   configuration. The extra rules ran in the record runs of runs 13 and
   16.
-* The recovered base's deck with its extra rules ran beside its release
-  run, not alone on the machine (run 26), and the flow's timing of it with
-  the fill tied to ground counts two slew violations at slow, which its
-  own grounded-fill check, judging slack only, does not fail on.
+* The flow's timing of the recovered base with the fill tied to ground
+  counts two slew violations at slow, which its own grounded-fill check,
+  judging slack only, does not fail on (run 26).
 * The SPEF and the sign-off timing leave the fill out. Its effect on
   timing was bounded with the fill tied to ground (section 2.4, run 12).
 * The SRAMs are black boxes in DRC and LVS, and their views are those of

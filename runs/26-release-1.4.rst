@@ -15,7 +15,7 @@ checks of all four and the narrowed revision's comparison with the base
 beside them; and then ran the density configuration on the four filled
 GDS side by side. It started at 19:40:54 and ended at 21:29:43 (1 hour
 49 minutes), and ``make`` exited with 0. Beside it, from 19:46 to 20:30, the deck ran
-with its extra rules on the recovered base's GDS (section 4); the
+with its extra rules on the recovered base's GDS (section 3); the
 machine's memory peaked at 34.5 GB of 47 GB (sampled each minute).
 
 Two attempts came first, each from an empty clone:
@@ -188,3 +188,29 @@ It ran 862 rules (the main rules and the six parts of the extra rules)
 with no marker, and the GDS matched the database. The recovered base's
 configuration now runs them in every run but a release, as the base's
 does (commit a5d6282).
+
+4. The Record Run, Alone
+========================
+
+After the release run, the recovered base's whole sign-off ran with
+``--record`` alone on the machine, in the release run's clone and on its
+build (``signoff run signoff/batangas_sic_lp.toml --record -j 11``,
+21:43 to 22:28, 45 minutes), with the deck's extra rules, which its
+configuration runs in every run but a release:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 766 s
+   PASS  lvs          11 of 11 items passed, 1081 s
+   PASS  drc          3 of 3 items passed, 2683 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS batangas_sic_lp: 31 passed; not applicable: levels, faults, record
+
+Every check passed, the deck with 862 rules and no marker, and the RTL
+check left 488 compare points to random cycles. The 16 figures that it
+wrote to ``runs/signoff.csv`` equal those already there (the file did not
+change), so the recovered base's record is complete on the released
+layout.
