@@ -221,11 +221,10 @@ module sic_csr #(
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_data_q <= 32'd0;
-      error_q     <= 1'b0;
-    end else if (access) begin
+  // No reset: the APB side can still take these after rst_n has fallen,
+  // until it sees the core reset through its own synchronizer.
+  always_ff @(posedge clk) begin
+    if (access) begin
       read_data_q <= write ? 32'd0 : read_value;
       error_q     <= head_write && head_refused;
     end

@@ -33,6 +33,7 @@ module sic_desc_store #(
   logic [7:0]  hold_addr;
   logic [63:0] hold_data;
   logic        hold_valid_next;
+  logic [7:0]  hold_addr_next;
   logic        accept;
 
   // Slots
@@ -61,6 +62,7 @@ module sic_desc_store #(
   logic        ram_wen;
   logic [7:0]  ram_addr;
   logic [63:0] ram_dout;
+  logic        write_select;
   logic        write_go;
   logic        read_go;
   logic [1:0]  read_word;
@@ -103,22 +105,20 @@ module sic_desc_store #(
 
   assign accept          = desc_valid && desc_ready;
   assign hold_valid_next = accept || (hold_valid && !write_go);
+  assign hold_addr_next  = accept ? desc_addr : hold_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
-      hold_addr  <= '0;
       desc_ready <= 1'b0;
     end else begin
       hold_valid <= hold_valid_next;
       desc_ready <= !hold_valid_next;
-      if (accept) begin
-        hold_addr <= desc_addr;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
+    hold_addr <= hold_addr_next;
     if (accept) begin
       hold_data <= desc_data;
     end
@@ -132,13 +132,22 @@ module sic_desc_store #(
   // desc_ready rises one cycle after the holding register empties, so the
   // dispatcher's reads are never starved. A write waits while its slot is
   // owned, so it never meets a read of the same slot.
-  assign write_go  = hold_valid && !owned[hold_addr[7:2]];
+  //
+  // The address and its select come from registers without a reset, so a
+  // core reset that falls just before an edge can only stop the access, and
+  // never moves a write to another word. write_select is the next cycle's
+  // write_go, registered.
+  always_ff @(posedge clk) begin
+    write_select <= hold_valid_next && !owned_next[hold_addr_next[7:2]];
+  end
+
+  assign write_go  = hold_valid && write_select;
   assign read_go   = (state == DISPATCH_READ) && (issue_count != 2'd3) && !write_go;
   assign read_word = {issue_count[1], issue_count[1] | issue_count[0]};
 
   assign ram_men  = write_go || read_go;
   assign ram_wen  = write_go;
-  assign ram_addr = write_go ? hold_addr : {start_slot, read_word};
+  assign ram_addr = write_select ? hold_addr : {start_slot, read_word};
 
   sic_desc_ram u_ram (
     .clk  (clk),
@@ -190,13 +199,21 @@ module sic_desc_store #(
   // Dispatcher
   //----------------------------------------------------------------------------
 
+  // The read address has no reset, for the same reason as the write's
+  always_ff @(posedge clk) begin
+    if (dispatch) begin
+      start_slot  <= pick_slot;
+      issue_count <= '0;
+    end else if (read_go) begin
+      issue_count <= issue_count + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= DISPATCH_IDLE;
       next_slot     <= '0;
-      start_slot    <= '0;
       lane_select   <= '0;
-      issue_count   <= '0;
       capture_count <= '0;
       read_pending  <= 1'b0;
       start         <= '0;
@@ -206,17 +223,12 @@ module sic_desc_store #(
         DISPATCH_IDLE: begin
           if (dispatch) begin
             state         <= DISPATCH_READ;
-            start_slot    <= pick_slot;
             next_slot     <= pick_slot + 1'b1;
             lane_select   <= lowest_lane(free_lane);
-            issue_count   <= '0;
             capture_count <= '0;
           end
         end
         DISPATCH_READ: begin
-          if (read_go) begin
-            issue_count <= issue_count + 1'b1;
-          end
           if (read_pending) begin
             capture_count <= capture_count + 1'b1;
             if (capture_count == 2'd2) begin
@@ -274,5 +286,6 @@ module sic_desc_store #(
   assert property (@(posedge clk) disable iff (!rst_n) (armed & ~owned) == '0);
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(start));
   assert property (@(posedge clk) disable iff (!rst_n) state == DISPATCH_IDLE || owned[start_slot]);
+  assert property (@(posedge clk) disable iff (!rst_n) write_select == (hold_valid && !owned[hold_addr[7:2]]));
 
 endmodule

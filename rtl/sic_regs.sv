@@ -41,8 +41,14 @@ module sic_regs (
   // Core reset seen from pclk
   // ---------------------------------------------------------------------------
 
+  // core_in_reset asserts at once, so that a transfer that starts in a core
+  // reset is answered at once, and only pready_q samples it. The handshake
+  // decides on core_reset_seen, a copy synchronized in both directions, so
+  // that its registers all take one view of the reset at each edge.
   logic core_running;
   logic core_in_reset;
+  logic core_level;
+  logic core_reset_seen;
 
   sic_reset_sync u_core_reset_sync (
     .clk       (pclk),
@@ -52,6 +58,16 @@ module sic_regs (
   );
 
   assign core_in_reset = !core_running;
+
+  // No reset, so that an APB reset leaves this view as it was
+  sic_sync u_core_level_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
+    .q     (core_level)
+  );
+
+  assign core_reset_seen = !core_level;
 
   // ---------------------------------------------------------------------------
   // Acknowledge synchronizer
@@ -84,9 +100,11 @@ module sic_regs (
   assign is_id      = word_index == ID_INDEX;
   assign is_status  = word_index == STATUS_INDEX;
 
-  // ID, STATUS writes, STATUS while the core is in reset, errors
-  assign local_access = !mapped || is_id || (is_status && (pwrite || core_in_reset)) || core_in_reset;
-  assign local_error  = !mapped || (core_in_reset && !is_id && !is_status);
+  // ID, STATUS writes, errors, and every access while the core is in reset.
+  // The error and data are those of a local answer, and do not depend on the
+  // reset: a core register or a STATUS read is answered locally only then.
+  assign local_access = !mapped || is_id || (is_status && pwrite) || core_in_reset;
+  assign local_error  = !mapped || (!is_id && !is_status);
 
   always_comb begin
     local_data = 32'd0;
@@ -94,7 +112,7 @@ module sic_regs (
       local_data = ID_VALUE;
     end
     if (mapped && !pwrite && is_status) begin
-      local_data[0] = core_in_reset;
+      local_data[0] = 1'b1;
     end
   end
 
@@ -103,7 +121,9 @@ module sic_regs (
   // ---------------------------------------------------------------------------
 
   logic        request_q;
+  logic        taken_q;
   logic        pending_q;
+  logic        pending;
   logic [2:0]  settle_count_q;
   logic        settled;
   logic        launch;
@@ -111,7 +131,7 @@ module sic_regs (
   logic        finish;
   logic        refuse;
   logic        pready_q;
-  logic        pslverr_q;
+  logic        error_q;
   logic [31:0] prdata_q;
 
   // After a reset or an abandoned request the acknowledge must be seen low
@@ -120,18 +140,21 @@ module sic_regs (
   // taken as the answer to the next request.
   assign settled = settle_count_q[2];
 
-  assign launch  = pending_q && !core_in_reset && !request_q && !acknowledge_seen && settled;
-  assign refuse  = pending_q && core_in_reset;
-  assign abandon = request_q && core_in_reset;
-  assign finish  = request_q && !core_in_reset && acknowledge_seen;
+  // A transfer taken at the last edge and not answered at once is pending
+  assign pending = pending_q || (taken_q && !pready_q);
+
+  assign launch  = pending && !core_reset_seen && !request_q && !acknowledge_seen && settled;
+  assign refuse  = pending && core_reset_seen;
+  assign abandon = request_q && core_reset_seen;
+  assign finish  = request_q && !core_reset_seen && acknowledge_seen;
 
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
+      taken_q   <= 1'b0;
       pending_q <= 1'b0;
-    end else if (setup && !local_access) begin
-      pending_q <= 1'b1;
-    end else if (launch || refuse) begin
-      pending_q <= 1'b0;
+    end else begin
+      taken_q   <= setup;
+      pending_q <= pending && !launch && !refuse;
     end
   end
 
@@ -158,19 +181,17 @@ module sic_regs (
   // Transfer start
   // A transfer whose setup phase fell inside the reset is taken from its
   // access phase, so that the master is not left waiting.
-  assign setup = psel && (!penable || !(pending_q || request_q || pready_q));
+  assign setup = psel && (!penable || !(pending || request_q || pready_q));
 
   // Held while the request is up
+  // No reset: presetn clears the request at once, but the core can still
+  // take these for two more clk edges, so they must keep their values.
   logic [3:0]  address_q;
   logic        write_q;
   logic [31:0] write_data_q;
 
-  always_ff @(posedge pclk or negedge presetn) begin
-    if (!presetn) begin
-      address_q    <= 4'd0;
-      write_q      <= 1'b0;
-      write_data_q <= 32'd0;
-    end else if (setup && !local_access) begin
+  always_ff @(posedge pclk) begin
+    if (setup) begin
       address_q    <= word_index[3:0];
       write_q      <= pwrite;
       write_data_q <= pwdata;
@@ -188,37 +209,41 @@ module sic_regs (
 
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
-      pready_q  <= 1'b0;
-      pslverr_q <= 1'b0;
-      prdata_q  <= 32'd0;
-    end else if (setup && local_access) begin
-      pready_q  <= 1'b1;
-      pslverr_q <= local_error;
-      prdata_q  <= local_error ? 32'd0 : local_data;
-    end else if (refuse || abandon) begin
-      pready_q  <= 1'b1;
-      pslverr_q <= 1'b1;
-      prdata_q  <= 32'd0;
-    end else if (finish) begin
-      pready_q  <= 1'b1;
-      pslverr_q <= core_error;
-      prdata_q  <= (core_error || write_q) ? 32'd0 : core_read_data;
+      pready_q <= 1'b0;
+    end else if (setup) begin
+      pready_q <= local_access;
     end else begin
-      pready_q  <= 1'b0;
-      pslverr_q <= 1'b0;
+      pready_q <= refuse || abandon || finish;
+    end
+  end
+
+  // Loaded for a local answer at every setup phase, and shown only with pready
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      error_q  <= 1'b0;
+      prdata_q <= 32'd0;
+    end else if (setup) begin
+      error_q  <= local_error;
+      prdata_q <= local_data;
+    end else if (refuse || abandon) begin
+      error_q  <= 1'b1;
+      prdata_q <= 32'd0;
+    end else if (finish) begin
+      error_q  <= core_error;
+      prdata_q <= (core_error || write_q) ? 32'd0 : core_read_data;
     end
   end
 
   assign pready  = pready_q;
-  assign pslverr = pslverr_q;
+  assign pslverr = pready_q && error_q;
   assign prdata  = prdata_q;
 
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
 
-  assert property (@(posedge pclk) pslverr_q |-> pready_q);
-  assert property (@(posedge pclk) !(pending_q && request_q));
+  assert property (@(posedge pclk) !(pending && request_q));
+  assert property (@(posedge pclk) !(pending && pready_q));
   assert property (@(posedge pclk) pready_q |-> !setup);
 
 endmodule

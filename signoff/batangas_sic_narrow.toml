@@ -123,7 +123,7 @@ to_ns    = "advance_end_ns"
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
-reason = "outside resets, asserted at once and released through reset synchronizers"
+reason = "outside resets, asserted at once and released through reset synchronizers; rst_n also reaches a two-stage synchronizer of its level on pclk, on which the register handshake decides"
 
 [[crossing]]
 scheme = "other"
@@ -134,14 +134,14 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives the r
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.request_q", "u_csr.acknowledge_q"]
-reason = "request and acknowledge levels of the four-phase register handshake"
+reason = "request and acknowledge levels of the four-phase register handshake; presetn clears the request and rst_n the acknowledge at once, and each far side sees that through its synchronizer like any other change"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.address_q", "u_regs.write_q", "u_regs.write_data_q"]
-reason = "held in pclk registers while the request level is high; the core takes them after its synchronized request rises"
+reason = "held in pclk registers while the request level is high; the core takes them after its synchronized request rises. They have no reset: presetn clears the request at once but leaves them as they are through the two clk edges in which the core can still take them, and rst_n does not reach them"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_csr.read_data_q", "u_csr.error_q"]
-reason = "held in clk registers while the acknowledge level is high; the APB side takes them after its synchronized acknowledge rises"
+reason = "held in clk registers while the acknowledge level is high; the APB side takes them after its synchronized acknowledge rises. They have no reset: rst_n clears the acknowledge at once but leaves them as they are until the APB side decides on the core reset two pclk edges later, and presetn does not reach them"
