@@ -14,6 +14,7 @@ include $(ROOT)/flow/grade_133/checks.mk
 include $(ROOT)/flow/lp/checks.mk
 include $(ROOT)/flow/handoff.mk
 include $(ROOT)/scripts/checks.mk
+include $(ROOT)/scripts/reset_skew.mk
 -include $(ROOT)/models/model.mk
 
 SIGNOFF_CONFIG   = signoff/batangas_sic.toml
@@ -191,4 +192,5 @@ grade-picture: grade-layout
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: model-test lint floorplan-check-fails power-table-fails timing-classes-fails signoff-function flow-ci equiv signoff-early
+ci: model-test lint floorplan-check-fails power-table-fails timing-classes-fails check-reset-skew check-reset-skew-fails \
+    signoff-function flow-ci equiv signoff-early
