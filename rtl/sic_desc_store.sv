@@ -33,7 +33,6 @@ module sic_desc_store #(
   logic [7:0]  hold_addr;
   logic [63:0] hold_data;
   logic        hold_valid_next;
-  logic [7:0]  hold_addr_next;
   logic        accept;
 
   // Slots
@@ -105,7 +104,6 @@ module sic_desc_store #(
 
   assign accept          = desc_valid && desc_ready;
   assign hold_valid_next = accept || (hold_valid && !write_go);
-  assign hold_addr_next  = accept ? desc_addr : hold_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -118,8 +116,8 @@ module sic_desc_store #(
   end
 
   always_ff @(posedge clk) begin
-    hold_addr <= hold_addr_next;
     if (accept) begin
+      hold_addr <= desc_addr;
       hold_data <= desc_data;
     end
   end
@@ -136,9 +134,15 @@ module sic_desc_store #(
   // The address and its select come from registers without a reset, so a
   // core reset that falls just before an edge can only stop the access, and
   // never moves a write to another word. write_select is the next cycle's
-  // write_go, registered.
+  // write_go, registered. desc_valid only chooses between the two cases at
+  // the end, to keep it off the slot select: an accepted word meets an empty
+  // holding register and no arming write.
   always_ff @(posedge clk) begin
-    write_select <= hold_valid_next && !owned_next[hold_addr_next[7:2]];
+    if (accept) begin
+      write_select <= !owned[desc_addr[7:2]] || (free_valid && (free_slot == desc_addr[7:2]));
+    end else begin
+      write_select <= hold_valid && !write_go && !owned_next[hold_addr[7:2]];
+    end
   end
 
   assign write_go  = hold_valid && write_select;
