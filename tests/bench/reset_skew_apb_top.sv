@@ -397,6 +397,9 @@ module reset_skew_apb_top;
       refused = 1'b1;
     end else if (result.error !== 1'b0 || result.data !== CTRL_WRITTEN) begin
       outcome = $sformatf("prdata 0x%08h pslverr %b", result.data, result.error);
+    end else if (!reference && offset < -2 * PCLK_PERIOD_PS) begin
+      // By F, the third pclk edge after the fall, the handshake sees the reset
+      outcome = $sformatf("prdata 0x%08h without pslverr, rst_n fell %0.1f ns before F", result.data, -offset / 1000.0);
     end
   endtask
 
