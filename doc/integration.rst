@@ -377,7 +377,9 @@ gates of the four lanes, the arbiter, the writer, the detector port and the
 descriptor store, one feeds the eight bank gates, and one feeds the 222
 registers that no gate covers. The sixteen unit gates (sg13g2_slgcp_1) stand
 in two columns 12 um either side of the root, and their enables are ORs of
-registered signals (Batangas-SIC Specification, section 5.5). Synthesis adds
+registered signals, to which the writer, descriptor-store and detector-port
+gates add their port's valid within its input budget (Batangas-SIC
+Specification, section 5.5). Synthesis adds
 15 register-level gates of four or more flip-flops, seven below the unit
 gates and eight on ``pclk``. ``pclk`` has a tree of its own from its west
 pin.
@@ -471,18 +473,22 @@ is given in the Batangas-SIC Interface, section 2.
 
 .. table:: Resets
 
-   ======== ===== ====================================================================
+   ======== ===== ==========================================================================================
    Port     Clock Synchronizers
-   ======== ===== ====================================================================
-   rst_n    clk   one on ``clk``, and one on ``pclk`` that asserts at once
+   ======== ===== ==========================================================================================
+   rst_n    clk   one on ``clk``, one on ``pclk`` that asserts at once, and one of its level on ``pclk``
    presetn  pclk  one on ``pclk``
-   ======== ===== ====================================================================
+   ======== ===== ==========================================================================================
 
 In func mode the chip need not time either reset to a clock. The raw
 assertion is bounded to one core period inside the block and has no hold
 check, and the release is timed inside on each clock. With ``test_mode``
-high the synchronizers are bypassed, so the tester drives both resets as
+high the reset synchronizers are bypassed, so the tester drives both resets as
 inputs within the 8 ns budget of the test modes.
+
+The detector, the re-encoder and the logic that takes done records must be
+reset with ``rst_n``, because a core reset drops their outstanding
+requests, held write and running bursts without a response or record.
 
 The bypass of one synchronizer (the core reset's copy on ``pclk``) is built
 of an AND-OR-invert gate, for which synthesis warns that it may pulse when

@@ -48,20 +48,28 @@ While ``rst_n`` is low, and for two ``clk`` edges after it rises:
 * ``desc_ready``, ``det_req_ready``, ``det_rsp_valid`` and ``done_valid``
   are low, and samples on the sample port are ignored.
 * the head ``H`` and the fill count ``F`` are zero, so no word is live
-  (section 5). The bank contents are kept, but they are never returned,
-  because every word must be written again before it is live.
+  (section 5). The bank contents are never returned, because every word
+  must be written again before it is live.
 * every descriptor slot is free, running bursts are abandoned without a
-  done record, and a held descriptor write is lost. Descriptor memory
-  contents are kept but a slot must be armed again before it runs.
+  done record, and a held descriptor write is lost. The word that it was to
+  write must be written again. Every other word of the descriptor memory is
+  kept, but a slot must be armed again before it runs.
 * detector requests in flight are lost, with no response.
 * every register of section 8 except ``ID`` returns to its reset value.
+
+``desc_ready`` and ``det_req_ready`` rise on the third rising ``clk`` edge
+after ``rst_n`` rises, so the first transfer can take place on the fourth.
 
 The APB side keeps running. While the core is in reset, ``STATUS.CORE_RESET``
 reads 1 and an access to any other register than ``ID`` and ``STATUS``
 completes at once with ``pslverr`` high, reads zero and has no effect. An
 APB access that is in progress when ``rst_n`` falls completes with
-``pslverr`` high. A write that had already reached the core before the reset
-may still have taken effect, because every register write is idempotent.
+``pslverr`` high, unless the core has already answered it. The APB side's
+handshake sees the core reset from the third ``pclk`` edge after ``rst_n``
+falls, and an answer from the core that it takes before then completes the
+access normally, with the values from before the reset. A write that had
+already reached the core before the reset may still have taken effect,
+because every register write is idempotent.
 
 2.2 APB reset alone
 -------------------
@@ -72,7 +80,8 @@ whose setup phase falls in that time is taken from its access phase once the
 reset has ended, so the master is never left waiting. The core and its
 registers keep running and keep their values. An APB access that is in
 progress when ``presetn`` falls is abandoned. Its write takes effect at most
-once.
+once, because the core can still take it in the two ``clk`` edges after
+``presetn`` falls.
 
 3 Ports
 =======
@@ -134,7 +143,9 @@ window at the absolute word address ``H``, and ``H`` then counts up by one.
 the words written since the last core reset or head load and stops at 4,096.
 Both are readable (``HEAD`` and ``FILL``) and ``det_head`` shows ``H[12:0]``.
 Writing ``HEAD`` sets ``H`` and clears ``F``, which is how the block is
-aligned with the gateway's sample count. Sample ``s`` of the carrier (an
+aligned with the gateway's sample count. The first sample taken after
+``WRITER_EN`` is set goes to the low half of word ``H``, so ``smp_valid``
+must be low from the start of that ``CTRL`` write until it completes. Sample ``s`` of the carrier (an
 absolute 32-bit count) lies in word ``s[31:1]``, in bits 31:0 when ``s[0]``
 is 0 and in bits 63:32 when it is 1.
 
@@ -249,7 +260,9 @@ meant is the most recent one with those low bits, so ``d`` of section 5 is
 with the word's data, or zero data and ``det_rsp_miss`` high when the word is
 not live. ``det_req_ready`` is high only while the response FIFO (eight
 entries) has room for the request's response, so a stalled
-``det_rsp_ready`` stops new requests after eight.
+``det_rsp_ready`` stops new requests after eight. The port takes at most one
+request in two ``clk`` cycles. The time from a request to its response is
+not fixed (six cycles on an idle bank).
 
 A read of a word that has a lane's write-back pending waits for it and
 returns the new value. A read of a word that the writer is about to retire
@@ -257,7 +270,10 @@ returns the new value. A read of a word that the writer is about to retire
 
 Each bank gives the detector at least ``CTRL.DET_SHARE`` of every 16 grants
 in which both the detector and a lane want it. With ``DET_SHARE`` at 0 the
-detector is served only when no lane wants the bank.
+detector is served only when no lane wants the bank. Only cycles in which a
+detector read and a lane read can both be granted on the bank count. A
+reserved write-back, the writer and a read held by a hazard are outside the
+16.
 
 8 Registers
 ===========
@@ -273,9 +289,9 @@ after its access phase begins.
 
 .. table:: Register map
 
-   ====== ============ ==== ============ ====================================================
+   ====== ============ ==== ============ =================================================================
    Offset Name         Type Reset        Fields
-   ====== ============ ==== ============ ====================================================
+   ====== ============ ==== ============ =================================================================
    0x000  ID           RO   0x5349_4301  block identifier and version
    0x004  CTRL         RW   0x0000_0000  0 WRITER_EN, 1 DISPATCH_EN, 7:4 DET_SHARE
    0x008  STATUS       RO   see fields   0 CORE_RESET, 1 WRITER_IDLE, 15:8 LANE_BUSY
@@ -284,14 +300,17 @@ after its access phase begins.
    0x014  ARMED_LO     RO   0x0000_0000  slots 31:0 owned by the block
    0x018  ARMED_HI     RO   0x0000_0000  slots 63:32 owned by the block
    0x01C  DONE_COUNT   RO   0x0000_0000  done records sent, modulo 2^32
-   0x020  SKIP_COUNT   RO   0x0000_0000  words skipped by lanes, modulo 2^32
+   0x020  SKIP_COUNT   RO   0x0000_0000  words skipped by lanes, modulo 2^32 (an invalid burst adds none)
    0x024  DROP_COUNT   RO   0x0000_0000  sample pairs dropped, modulo 2^32
    0x028  CONFIG       RO   LANES        7:0 number of replica lanes
-   ====== ============ ==== ============ ====================================================
+   ====== ============ ==== ============ =================================================================
+
+Bits not listed read 0, and writes to them are ignored.
 
 ``STATUS.CORE_RESET`` is 1 while the core is in reset, as seen from
 ``pclk``. ``WRITER_IDLE`` is 1 when the FIFO and the pairing register are
 empty. ``LANE_BUSY`` has one bit per lane, high while the lane owns a burst.
+While the core is in reset, ``STATUS`` reads 0x0000_0001.
 
 A write to ``HEAD`` is taken only while ``CTRL.WRITER_EN`` is 0 and
 ``WRITER_IDLE`` is 1. Otherwise it completes with ``pslverr`` high and has
@@ -306,9 +325,9 @@ address or resource.
 
 .. table:: Outcomes of meeting requests
 
-   ================================================ ==========================================================
+   ================================================ ====================================================================================
    Case                                             Outcome
-   ================================================ ==========================================================
+   ================================================ ====================================================================================
    two or more lanes on one word                    every subtraction lands; the order is free
    writer and a pending lane write-back, same row   the writer waits until the write-back has landed
    writer and a lane request judged at d = 4095     the writer goes first; the lane's word is then skipped
@@ -319,7 +338,7 @@ address or resource.
    descriptor write while the slot is dispatched    held, as for an armed slot
    descriptor write arming while DISPATCH_EN is 0   stored and armed; runs once DISPATCH_EN is set
    APB access while the core is in reset            pslverr, no effect (ID and STATUS excepted)
-   APB access cut by a core reset                   pslverr; a write may have taken effect
+   APB access cut by a core reset                   pslverr, or a normal end if the core answered first; a write may have taken effect
    APB access cut by presetn                        abandoned; a write takes effect at most once
    HEAD write while the writer is enabled or busy   pslverr, no effect
-   ================================================ ==========================================================
+   ================================================ ====================================================================================

@@ -227,7 +227,10 @@ cycle as ``done_valid``.
 
 Each unit has one clock gate (``sic_clock_gate``, an sg13g2_slgcp_1 with its
 test enable on ``scan_en``). Every gate enable is an OR of registered
-signals, so that it settles early in the cycle.
+signals, so that it settles early in the cycle. The writer, descriptor-store
+and detector-port gates also take ``smp_valid``, ``desc_valid`` and
+``det_req_valid`` straight from their ports, within each port's input
+budget.
 
 .. table:: Unit clock gates
 
@@ -322,10 +325,33 @@ build of all layers would gate the scan outputs in the stitch instead.
 APB accesses to core registers cross to ``clk`` by a four-phase handshake.
 The APB side holds address, write data and direction in registers and raises
 a request level, which a two-stage synchronizer brings to ``clk``. The core
-side performs the access, holds the read data in a register and raises an
-acknowledge level, which a synchronizer brings back. The core's reset is
-brought to ``pclk`` by a reset synchronizer that asserts at once, so that an
-access to a core in reset ends with ``pslverr``.
+side performs the access, holds the read data and error in registers and
+raises an acknowledge level, which a synchronizer brings back.
+
+Each reset clears the handshake's levels and control on its own side, and
+none of the held data. ``presetn`` clears the request level, the pending
+transfer and the response registers, but not the held address, write data
+and direction, because the core can still take them in the two ``clk``
+edges after the request falls. ``rst_n`` clears the acknowledge level and
+the core's registers, but not the held read data and error, because the
+APB side can still take them until it sees the core reset.
+
+The core reset reaches ``pclk`` twice. A reset synchronizer that asserts at
+once gives the answer to a transfer whose setup phase falls in a core
+reset, and only the ``pready`` register samples it. A two-stage synchronizer
+of the ``rst_n`` level, without a reset of its own, gives the view on which
+the handshake decides, so that every register of the handshake takes the
+same view at each ``pclk`` edge. The error and data of an answer given at
+once are loaded at every setup phase whatever the reset, and ``pslverr`` is
+that error gated by ``pready``.
+
+The descriptor SRAM is not reset. Its address, and the select between the
+held write's address and the dispatcher's, come from registers without a
+reset, so a core reset that falls just before a ``clk`` edge can only stop
+an access there and never moves a write to another word. The bank SRAMs'
+inputs are cleared by the core reset, and a bank word written at the edge
+where it falls can take any value. No bank word is live after a core reset
+(Batangas-SIC Interface, section 2.1).
 
 8 Floorplan
 ===========
