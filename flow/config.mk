@@ -41,6 +41,9 @@ export LOAD_ADDITIONAL_FILES = 0
 # floorplan.tcl sets DIE_AREA and CORE_AREA from the netlist and places the
 # macros, so the stock macro placer is not run.
 export PRE_FLOORPLAN_TCL  = $(SIC_ROOT)/flow/floorplan.tcl
+# The outline is frozen since the RTL freeze, so a netlist of another area
+# must not move it (specification section 12)
+export SIC_DIE_SIZE      ?= 2824.80 1765.26
 export FOOTPRINT_TCL      = $(SIC_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(SIC_ROOT)/flow/scan_replace.tcl
 export SIC_PIN_FILE      ?= $(SIC_ROOT)/build/flow/batangas_sic.pins.tcl

@@ -88,8 +88,8 @@ set die_h [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set die_h [snap_up $die_h $row_y]
 set die_w [snap_up [expr {$aspect * $die_h}] $site_x]
 
-# The 133 MHz grade is resynthesized but must keep the base revision's
-# outline, so its flow gives the die size instead.
+# The outline derived above at the RTL freeze is frozen, and every build
+# gives it, so that a later netlist does not move it.
 if {[info exists ::env(SIC_DIE_SIZE)] && $::env(SIC_DIE_SIZE) ne ""} {
     lassign $::env(SIC_DIE_SIZE) die_w die_h
 }
