@@ -59,6 +59,41 @@ proc dout_register {net} {
 }
 
 #------------------------------------------------------------------------------
+# Register-level clock gates
+#------------------------------------------------------------------------------
+
+# Synthesis gives a few small register groups a clock gate of their own,
+# which drives them without a tree. The placer left one 800 um from its
+# four registers, with a clock slew of 1 ns, so each such gate is moved to
+# the centre of its registers. The unit and bank gates hang on the clk
+# port itself and are placed beside the root by the base's script.
+set root_nets [list [[$block findBTerm clk] getNet] [[$block findBTerm pclk] getNet]]
+set local_gates 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]
+        || [lsearch -exact $root_nets [[$inst findITerm CLK] getNet]] >= 0} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr loads
+        }
+    }
+    if {$loads > 0} {
+        $inst setLocation [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
+        $inst setPlacementStatus PLACED
+        incr local_gates
+    }
+}
+puts "Register-level clock gates moved to their registers: $local_gates"
+
+#------------------------------------------------------------------------------
 # DOUT registers
 #------------------------------------------------------------------------------
 
