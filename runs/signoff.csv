@@ -18,35 +18,35 @@ batangas_sic,wire_length_um,5.58129e+06
 batangas_sic_133,bench_advance_cycles,50908
 batangas_sic_133,bench_advance_end_ns,630248
 batangas_sic_133,bench_advance_start_ns,205977
-batangas_sic_133,cell_area_um2,1.23704e+06
+batangas_sic_133,cell_area_um2,1.23214e+06
 batangas_sic_133,core_area_um2,4.81008e+06
 batangas_sic_133,die_area_um2,4.98651e+06
 batangas_sic_133,excepted_endpoints,846
 batangas_sic_133,exceptions,12
-batangas_sic_133,hold_slack_ns,0.044625
+batangas_sic_133,hold_slack_ns,0.030739
 batangas_sic_133,max_delays_ns,47.5
 batangas_sic_133,period_ns,7.5
-batangas_sic_133,power_mw,119.791
-batangas_sic_133,setup_slack_ns,0.132379
+batangas_sic_133,power_mw,120.063
+batangas_sic_133,setup_slack_ns,0.094465
 batangas_sic_133,synth_cells,68086
 batangas_sic_133,timed_endpoints,69484
-batangas_sic_133,wire_length_um,5.67975e+06
+batangas_sic_133,wire_length_um,5.64494e+06
 batangas_sic_lp,bench_advance_cycles,50908
 batangas_sic_lp,bench_advance_end_ns,630248
 batangas_sic_lp,bench_advance_start_ns,205977
-batangas_sic_lp,cell_area_um2,1.16041e+06
+batangas_sic_lp,cell_area_um2,1.15701e+06
 batangas_sic_lp,core_area_um2,4.81008e+06
 batangas_sic_lp,die_area_um2,4.98651e+06
 batangas_sic_lp,excepted_endpoints,846
 batangas_sic_lp,exceptions,12
-batangas_sic_lp,hold_slack_ns,0.05139
+batangas_sic_lp,hold_slack_ns,0.012347
 batangas_sic_lp,max_delays_ns,48.333
 batangas_sic_lp,period_ns,8.333
-batangas_sic_lp,power_mw,88.4901
-batangas_sic_lp,setup_slack_ns,0.189403
+batangas_sic_lp,power_mw,88.4633
+batangas_sic_lp,setup_slack_ns,0.441525
 batangas_sic_lp,synth_cells,56661
 batangas_sic_lp,timed_endpoints,71884
-batangas_sic_lp,wire_length_um,5.40455e+06
+batangas_sic_lp,wire_length_um,5.41328e+06
 batangas_sic_narrow,bench_advance_cycles,50908
 batangas_sic_narrow,bench_advance_end_ns,630248
 batangas_sic_narrow,bench_advance_start_ns,205977
