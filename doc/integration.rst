@@ -110,23 +110,23 @@ of 84 cells (16 ``sg13g2_inv_2``, 16 ``sg13g2_nand2_1``, 16
 flip-flops' clock and reset pins included, is tied low by a tie cell of
 the group, outputs are open, the cells are fixed and don't-touch, and no
 spare is in a scan chain (Batangas-SIC Specification, section 8.5). The
-table gives the lower left corner of each group, which spans about
-80 x 30 um.
+table gives the lower left corner of each group in release 1.5, which
+spans about 65 x 23 um.
 
 .. table:: Spare cell groups
 
    ========= ==================================== =========== ===========
    Group     Unit                                 x (um)      y (um)
    ========= ==================================== =========== ===========
-   lane0     ``g_lane[0]``                        1,474.56    389.34
-   lane1     ``g_lane[1]``                        931.68      389.34
-   lane2     ``g_lane[2]``                        1,729.44    1,039.50
-   lane3     ``g_lane[3]``                        1,558.08    1,277.64
-   arbiter   ``u_arbiter``, arbiter and crossbar  1,303.20    827.82
-   writer    ``u_writer``                         1,006.56    601.02
-   desc      ``u_desc``                           1,074.72    1,557.36
-   det       ``u_det``                            2,280.00    196.56
-   regs      ``u_regs``, ``u_csr``, ``u_done``    455.04      1,546.02
+   lane0     ``g_lane[0]``                        1,729.44      729.54
+   lane1     ``g_lane[1]``                        1,533.12    1,130.22
+   lane2     ``g_lane[2]``                          961.92      619.92
+   lane3     ``g_lane[3]``                        1,590.72      597.24
+   arbiter   ``u_arbiter``, arbiter and crossbar  1,278.72      812.70
+   writer    ``u_writer``                           813.12      585.90
+   desc      ``u_desc``                           1,128.96    1,538.46
+   det       ``u_det``                            2,290.08      185.22
+   regs      ``u_regs``, ``u_csr``, ``u_done``      451.68    1,512.00
    ========= ==================================== =========== ===========
 
 2.4 Fill
@@ -142,7 +142,7 @@ alone, in its top cell, in the core margins and the macro halos, and keeps
 keeps at least 18.90 um from the die edge and the signal pins, and 4.90 um
 from the TopMetal1 supply pins.
 
-.. table:: Fill shapes of the base
+.. table:: Fill shapes of the base (fill areas of release 1.2, run 12)
 
    ========== ================== ================ ================ =================
    Layer      Shapes (um)        Space (um)       Clear of (um)    Fill area (um2)
@@ -190,11 +190,12 @@ fix of release 1.2 moved no layer by more than 0.07 points from release 1.1
 
 The extraction of the flow and the SPEF of the hand-off leave the fill out.
 With every fill shape tied to ``VSS``, which couples more than floating
-fill, the flow's setup slack of func mode at slow falls from +0.475 to
-+0.323 ns in the base and from +0.377 to +0.170 ns in the narrowed
-revision, and its hold slack at fast goes from +0.064 to +0.056 ns and
-from +0.065 to +0.073 ns (run 12). A chip that extracts the block with its
-fill should expect about that. The chip's TopMetal2 over the block couples
+fill, the flow's setup slack of func mode at slow falls from +0.238 to
++0.032 ns in the base and from +0.336 to +0.207 ns in the narrowed
+revision, and its hold slack at fast goes from +0.060 to +0.063 ns and
+from +0.046 to +0.050 ns (release 1.5, run 28). A chip that extracts the
+block with its fill should expect about that, and the base keeps little
+setup margin for it. The chip's TopMetal2 over the block couples
 to the TopMetal1 fill as well, which no run of the block covers.
 
 3 Pins
@@ -310,11 +311,11 @@ between the chip's feed points comes on top.
 .. table:: Static IR drop, block share
 
    ============================ ============================ ============================
-   Figure                       Base (run 13)                Narrowed
+   Figure                       Base (run 28)                Narrowed
    ============================ ============================ ============================
-   VDD                          0.623 mV (0.052%)            0.766 mV (0.064%)
-   VSS                          0.695 mV (0.058%)            0.925 mV (0.077%)
-   Left to the chip grid        2.94% (35.3 mV at 1.20 V)    2.92% (35.1 mV at 1.20 V)
+   VDD                          1.81 mV (0.151%)             0.736 mV (0.061%)
+   VSS                          0.865 mV (0.072%)            0.701 mV (0.058%)
+   Left to the chip grid        2.85% (34.2 mV at 1.20 V)    2.94% (35.3 mV at 1.20 V)
    ============================ ============================ ============================
 
 The grid was sized by hand for 0.24 A with each strap fed only at its north
@@ -331,14 +332,14 @@ stopped and no descriptors.
 .. table:: Power at typical
 
    ========================================== ====================== ======================
-   Figure                                     Base (run 13)          Narrowed
+   Figure                                     Base (run 28)          Narrowed
    ========================================== ====================== ======================
    Full load, whole block (sign-off)          108.8 mW               108.8 mW
    Full load, SRAMs (sign-off)                14.5 mW                14.5 mW
-   Full load, clock network (sign-off)        18.8 mW                18.6 mW
-   Full load, standard cells (idle script)    81.4 mW                81.5 mW
-   Idle, standard cells (idle script)         1.82 mW                1.92 mW
-   Idle over full load, standard cells        2.2%                   2.3%
+   Full load, clock network (sign-off)        18.7 mW                18.7 mW
+   Full load, standard cells (idle script)    81.5 mW                81.5 mW
+   Idle, standard cells (idle script)         1.97 mW                1.99 mW
+   Idle over full load, standard cells        2.4%                   2.4%
    ========================================== ====================== ======================
 
 The idle power script works from simulations of its own, so its full-load
@@ -395,18 +396,18 @@ registers, which is also the reference of the port budgets (section 6).
    Figure                                    Limit  Base slow Base fast Narrowed     Narrowed
                                                                         slow         fast
    ========================================= ====== ========= ========= ============ ============
-   clk insertion delay, clock tree script    2.7    1.927     0.870     2.055        0.907
-   clk skew, clock tree script               0.6    0.365     0.190     0.415        0.202
-   clk mean arrival, sign-off                none   1.759     0.781     1.840        0.817
-   pclk mean arrival, sign-off               none   0.580     0.250     0.685        0.288
-   clk port register skew, sign-off (func)   0.5    0.112     0.066     0.113        0.073
+   clk insertion delay, clock tree script    2.7    1.948     0.888     2.068        0.926
+   clk skew, clock tree script               0.6    0.390     0.198     0.446        0.229
+   clk mean arrival, sign-off                none   1.740     0.783     1.854        0.827
+   pclk mean arrival, sign-off               none   0.363     0.169     0.391        0.172
+   clk port register skew, sign-off (func)   0.5    0.100     0.063     0.128        0.083
    ========================================= ====== ========= ========= ============ ============
 
 The base figures of the clock tree script are in ``build/checks/clocks`` and
 those of the narrowed revision in ``build/checks_narrow/clocks``. The
-sign-off command also reports a skew of 0.192 ns and a clock pin slew of
-118.5 ps at typical (limit 150 ps) for the base (run 13), and 0.231 ns and
-121.7 ps for the narrowed revision.
+sign-off command also reports a skew of 0.215 ns and a clock pin slew of
+105.3 ps at typical (limit 150 ps) for the base (run 28), and 0.243 ns and
+105.8 ps for the narrowed revision.
 
 5.3 Idle
 --------
@@ -521,7 +522,7 @@ deselects.
 ---------------
 
 The block has eight chains of scan flip-flops (sg13g2_sdfrbpq_1, some sized
-up to sg13g2_sdfrbpq_2), 8,738 in all. Chain ``n`` runs from ``scan_in[n]``
+up to sg13g2_sdfrbpq_2), 8,742 in all. Chain ``n`` runs from ``scan_in[n]``
 to ``scan_out[n]``. Chains 0 to 6 are clocked by ``clk`` and chain 7 by
 ``pclk``, so the tester must clock both during shift. A full load takes
 1,237 shift cycles, or 49.5 us at 40 ns.
@@ -534,11 +535,11 @@ to ``scan_out[n]``. Chains 0 to 6 are clocked by ``clk`` and chain 7 by
    0       clk   1,237
    1       clk   1,237
    2       clk   1,237
-   3       clk   1,236
+   3       clk   1,237
    4       clk   1,237
    5       clk   1,237
    6       clk   1,236
-   7       pclk  81
+   7       pclk  84
    ======= ===== ========
 
 The floorplan check prints these lengths for the placed base
@@ -560,8 +561,8 @@ in each mode:
    capture 1         the last flip-flop of chain ``n``
    ======= ========= ========================================================
 
-Release 1.2 built the gates from 17 spare cells of the ``lane1`` group in
-the metal layers alone (runs 16 and 17). In release 1.1 the scan outputs
+The scan output fix builds the gates from 17 spare cells in the metal
+layers alone (runs 16 and 28), in release 1.5 from the ``writer`` group. In release 1.1 the scan outputs
 followed the chain ends in every mode, and ``scan_out[6:0]`` were unknown
 after reset in four states. ``test_mode`` reaches the scan outputs
 combinationally, so the timing models hold arcs from ``test_mode`` to
@@ -574,14 +575,14 @@ them in both revisions.
 
 Each revision holds nine groups of 84 spare cells with their tie cells, at
 the places given in section 2.3 (Batangas-SIC Specification, section 8.5).
-Release 1.2 used 17 of them, the same by name in both revisions.
+The scan output fix uses 17 of them, the same by name in both revisions.
 
-.. table:: Spare cells used by release 1.2 and left
+.. table:: Spare cells used by release 1.5 and left
 
    ============ ========================================================== ===================================
    Group        Used                                                       Left
    ============ ========================================================== ===================================
-   lane1        nand2 0, 2, 4, 6, 8, 10, 12, 13; inv 0, 2, 4, 6, 8, 10,    inv 8, nand2 8, nor2 16, buf 11,
+   writer       nand2 0, 2, 4, 6, 8, 10, 12, 13; inv 0, 2, 4, 6, 8, 10,    inv 8, nand2 8, nor2 16, buf 11,
                 12, 13; buf 0                                              mux2 12, dff 12
    other eight  none                                                       84 each: inv 16, nand2 16, nor2 16,
                                                                            buf 12, mux2 12, dff 12
@@ -609,26 +610,25 @@ tree, timing repair and routing then run again, with buffering and sizing as
 the only changes allowed to the netlist. The sign-off command's frozen check
 compares the narrowed layout with the base and requires the same logic, pin
 order and pins, the detector pins excepted. It passed on all four items
-(run 13 for release 1.1, run 17 for release 1.2), with 3,677 cells added,
-3,692 removed and 3,030 resized, all buffers, inverter pairs and sizes. The
-spare cells are the same in both, and release 1.2 took the same 17 of them
-in both.
+(run 28 for release 1.5), with 3,575 cells added, 3,292 removed and 2,996
+resized, all buffers, inverter pairs and sizes. The spare cells are the
+same in both, and the scan output fix takes the same 17 of them in both.
 
-The table compares the main figures of the two revisions of release 1.2,
-from the release runs of run 17 unless another run is named.
+The table compares the main figures of the two revisions of release 1.5,
+from the runs of run 28.
 
 .. table:: Figures of the two revisions
 
    ================================== ====================== ======================
    Figure                             Base                   Narrowed
    ================================== ====================== ======================
-   Placed cells                       82,936                 82,913
-   Setup slack, slow                  +0.477 ns              +0.377 ns
-   Hold slack, fast                   +0.061 ns              +0.065 ns
-   Wire length                        5.63 m                 5.68 m
+   Placed cells                       83,090                 83,373
+   Setup slack, slow                  +0.237 ns              +0.336 ns
+   Hold slack, fast                   +0.060 ns              +0.046 ns
+   Wire length                        5.58 m                 5.64 m
    DRC markers, main rules            0                      0
-   DRC markers, extra rules (run 16)  0                      0
-   Density rules broken               1 (TM2.c)              1 (TM2.c)
+   DRC markers, extra rules           not run                not run
+   Density rules broken               1 (TM2.c)              2 (M3.j, TM2.c)
    ================================== ====================== ======================
 
 9 Hand-off Views
@@ -771,29 +771,29 @@ clock tree, scan order and parasitics are its own. Everything that the
 chip reads from the block's views therefore comes from
 ``handoff/grade_133`` (``make handoff-grade``, built into
 ``build/handoff/grade_133``), not from ``handoff/base``. The table gives
-the figures in which the grade differs from the base of release 1.2, each
-with its run.
+the figures in which the grade differs from the base of release 1.5, from
+run 28.
 
-.. table:: The grade against the base of release 1.2
+.. table:: The grade against the base of release 1.5
 
-   ===================================== ================ ================ ======
-   Figure                                Base 1.2         Grade            Run
-   ===================================== ================ ================ ======
-   ``clk`` period, func mode             8.333 ns         7.5 ns           20
-   Advance at 3.84 MS/s                  64,000 cycles    71,111 cycles    -
-   Power, workload, typical              108.8 mW         123.3 mW         17, 20
-   Energy of the workload window         46.2 uJ          47.1 uJ          17, 20
-   Static IR drop, worst rail (share)    0.058%           0.067%           17, 20
-   Idle over full-load cell power        2.2%             2.5%             17, 20
-   clk insertion delay, slow (own)       1.927 ns         2.025 ns         17, 20
-   clk skew, slow, every sink (own)      0.365 ns         0.545 ns         17, 20
-   clk skew, slow, without DOUT (own)    0.365 ns         0.356 ns         17, 20
-   Setup slack, slow                     +0.477 ns        +0.262 ns        17, 19
-   Hold slack, fast                      +0.061 ns        +0.045 ns        17, 19
-   Spare cells free                      739 of 756       756 of 756       17, 20
-   ===================================== ================ ================ ======
+   ===================================== ================ ================
+   Figure                                Base             Grade
+   ===================================== ================ ================
+   ``clk`` period, func mode             8.333 ns         7.5 ns
+   Advance at 3.84 MS/s                  64,000 cycles    71,111 cycles
+   Power, workload, typical              108.8 mW         120.1 mW
+   Energy of the workload window         46.2 uJ          45.8 uJ
+   Static IR drop, worst rail (share)    0.151%           0.088%   
+   Idle over full-load cell power        2.4%             2.8%
+   clk insertion delay, slow (own)       1.948 ns         2.278 ns
+   clk skew, slow, every sink (own)      0.390 ns         0.522 ns
+   clk skew, slow, without DOUT (own)    0.390 ns         0.356 ns
+   Setup slack, slow                     +0.237 ns        +0.094 ns
+   Hold slack, fast                      +0.060 ns        +0.031 ns
+   Spare cells free                      739 of 756       756 of 756
+   ===================================== ================ ================
 
-The period sets the power: the energy of the workload window is within 2%
+The period sets the power: the energy of the workload window is within 1%
 of the base's, and the grade spends it in 10% less time. The supply pins
 and the grid are unchanged, and the static drop stays the block's own
 share with the pins fed ideally, an estimate as in section 4.2.
@@ -824,7 +824,8 @@ outline, the supply pins and grid, the resets and their rules (section 7),
 the modes and their constraints but for the ``clk`` period, and every
 limit of the specification but the period are those of the base. The
 grade carries the fill of section 2.4, and its timing with the fill tied
-to ground is at least 0 at slow and fast (run 20).
+to ground misses setup at slow by 0.113 ns on 17 endpoints in release 1.5,
+with +0.037 ns of hold at fast (run 28), which stands open.
 
 11 The Power-Recovered Base
 ===========================
@@ -835,61 +836,60 @@ again for less workload power, from the same frozen RTL and the same
 It is a drop-in part for the base: the outline, ports, pins, pin order,
 supply pins and grid are those of sections 2 to 4, and the sign-off
 command's frozen check holds its ports, pin shapes, pin order and outline
-against release 1.2's base layout. It draws 88.01 mW over the workload
-against its goal of 97.9 mW and release 1.2's base's 108.79 mW, and it is
-released in release 1.4 (runs 25 and 26).
+against release 1.2's base layout. It draws 88.49 mW over the workload
+against its goal of 97.9 mW and the base's 108.81 mW. It was first
+released in release 1.4 (runs 25 and 26) and laid out again in release
+1.5 (run 28).
 
 11.1 What differs for the chip
 ------------------------------
 
 The recovered base has a netlist of its own. Synthesis maps every register
-enable that at least 32 bits share to clock gates (612 inferred
-``sg13g2_slgcp_1`` of at most eight registers each, over 4,772 bits)
-instead of enable multiplexers, so it has 56,458 synthesized cells against
-the base's 67,710; its placement, clock tree, scan order and parasitics
+enable that at least 32 bits share to clock gates (607 inferred
+``sg13g2_slgcp_1`` of at most eight registers each, over 4,736 bits)
+instead of enable multiplexers, so it has 56,661 synthesized cells against
+the base's 68,058; its placement, clock tree, scan order and parasitics
 are its own too. The chip takes its views from ``handoff/lp`` (``make
 handoff-lp``, built into ``build/handoff/lp``): the abstract, the timing
 models at slow, typical and fast and the SDC of each mode and corner,
 which the sign-off command's rebuilt check holds equal to the built ones
-and whose model and SDC checks pass (216 of 216 arcs, 9 of 9 cases). The
-table gives the figures in which it differs from the base of release 1.2,
-each with its run.
+and whose model and SDC checks pass. The table gives the figures in
+which it differs from the base of release 1.5, from run 28.
 
-.. table:: The recovered base against the base of release 1.2
+.. table:: The recovered base against the base of release 1.5
 
-   ===================================== ================ ================ ======
-   Figure                                Base 1.2         Recovered base   Run
-   ===================================== ================ ================ ======
-   Power, workload, typical              108.8 mW         88.0 mW          17, 26
-   Clock tree power (cell class)         18.70 mW         10.46 mW         22, 26
-   clk insertion delay, slow (own)       1.927 ns         2.430 ns         17, 26
-   clk insertion delay, fast (own)       0.870 ns         1.039 ns         17, 26
-   clk skew, slow, every sink (own)      0.365 ns         0.513 ns         17, 26
-   clk skew, fast (own)                  0.190 ns         0.230 ns         17, 26
-   Clock slew at registers, typical      118.65 ps        107.66 ps        17, 26
-   Idle standard-cell power (own)        1.819 mW         1.506 mW         17, 26
-   Idle over full-load cell power        2.2%             2.4%             17, 26
-   Static IR drop, worst rail (share)    0.058%           0.065%           17, 26
-   Setup slack, slow                     +0.477 ns        +0.402 ns        17, 26
-   Hold slack, fast                      +0.061 ns        +0.056 ns        17, 26
-   Synthesized cells                     67,710           56,458           17, 26
-   Spare cells free                      739 of 756       756 of 756       17, 26
-   ===================================== ================ ================ ======
+   ===================================== ================ ================
+   Figure                                Base             Recovered base
+   ===================================== ================ ================
+   Power, workload, typical              108.8 mW         88.5 mW
+   Clock network power (sign-off)        18.7 mW          12.2 mW
+   clk insertion delay, slow (own)       1.948 ns         2.356 ns
+   clk insertion delay, fast (own)       0.888 ns         1.003 ns
+   clk skew, slow, every sink (own)      0.390 ns         0.539 ns
+   clk skew, fast (own)                  0.198 ns         0.226 ns
+   Clock slew at registers, typical      105.3 ps         no result
+   Idle standard-cell power (own)        1.974 mW         1.342 mW
+   Idle over full-load cell power        2.4%             2.1%
+   Static IR drop, worst rail (share)    0.151%           no result
+   Setup slack, slow                     +0.237 ns        +0.442 ns
+   Hold slack, fast                      +0.060 ns        +0.012 ns
+   Synthesized cells                     68,058           56,661
+   Spare cells free                      739 of 756       756 of 756
+   ===================================== ================ ================
 
 The clock arrives later and spreads more: the leaves are driven by
-smaller inverters, and the tree now runs through 628 clock gates (the
-RTL's 16 unit and bank gates and synthesis's 612), whose branches the tree
-builder balances against the rest. The mean arrival at the registers, which the port
-budgets count from, is that of the recovered base's own timing models. The
-idle ratio rises a little because the workload's full-load power falls
-more than the idle power. The DOUT registers of each bank stand at their
+smaller inverters, and the tree now runs through 623 clock gates (the
+RTL's 16 unit and bank gates and synthesis's 607), whose branches the tree
+builder balances against the rest. The mean arrival at the registers,
+which the port budgets count from, is that of the recovered base's own
+timing models. The DOUT registers of each bank stand at their
 SRAM's pins, as in the 133 MHz grade. The scan chains keep their ports,
 clocks and lengths, and their scan outputs are gated with ``test_mode`` by
 an AND gate per chain that the stitch placed; the flip-flops of each chain
 are ordered by their places in this layout, and the netlist is new, so
 test patterns are made for its own netlist. The scan step ties each
 inferred gate's test enable to ``scan_en``, so every register shifts
-(the own scan check flushes all eight chains, 8,738 flip-flops); in
+(the own scan check flushes all eight chains, 8,742 flip-flops); in
 capture the gates follow their enables, as in func mode. The 756 spare
 cells stand in the same nine groups as in the base, all of them
 free.

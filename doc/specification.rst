@@ -460,9 +460,10 @@ data pins, so they load no clock tree, draw no clock power and hold a known
 the right clock, its reset pin to that domain's synchronized reset and its
 data pin to the new logic, and then retimes the block.
 
-Release 1.2 took 17 spare cells of the ``lane1`` group, the group nearest
-the scan output pins, for the scan output gates (section 7), the same cells
-by name in both revisions: for each chain a NAND2 of the chain's end and
+The scan output fix takes 17 spare cells of the group nearest the scan
+output pins for the scan output gates (section 7), the same cells by name
+in both revisions. In release 1.5 that is the ``writer`` group (in
+releases 1.2 to 1.4 it was ``lane1``): for each chain a NAND2 of the chain's end and
 ``test_mode`` and an inverter that drives the port's output buffer, and one
 buffer that takes ``test_mode`` from the nearest net of its buffer tree and
 drives the eight NAND2 inputs (a fanout of 8, the kit's limit). The fix
@@ -470,18 +471,18 @@ script (``eco/scan_out``) picks the NAND2 cells nearest the pins and the
 inverters and buffer nearest those, takes them off their tie nets and wires
 them in the metal layers alone.
 
-.. table:: Spare cells used by release 1.2 and left
+.. table:: Spare cells used by release 1.5 and left
 
    ============ ========================================================== ===================================
    Group        Used                                                       Left
    ============ ========================================================== ===================================
-   lane1        nand2 0, 2, 4, 6, 8, 10, 12, 13; inv 0, 2, 4, 6, 8, 10,    inv 8, nand2 8, nor2 16, buf 11,
+   writer       nand2 0, 2, 4, 6, 8, 10, 12, 13; inv 0, 2, 4, 6, 8, 10,    inv 8, nand2 8, nor2 16, buf 11,
                 12, 13; buf 0                                              mux2 12, dff 12
    other eight  none                                                       84 each
    ============ ========================================================== ===================================
 
 739 of the 756 spare cells are left. Chain ``n`` takes NAND2 and inverter
-in this order of ``n`` from 0 to 7: 12, 8, 4, 13, 0, 2, 6, 10.
+in this order of ``n`` from 0 to 7: 10, 6, 2, 0, 4, 8, 12, 13.
 
 8.6 Fill
 --------
@@ -734,8 +735,8 @@ with the base revision's outline, ports, pins and pin order, and every
 other target is that of the 120 MHz revisions. Its goal is the workload
 power of the sign-off command's power check (the workload run, its advance
 window, func mode, the typical corner) at most 97.9 mW, 10% below release
-1.2's base (108.786 mW). The narrowed revision and the 133 MHz grade stay
-as released.
+1.2's base (108.786 mW). It changes nothing in the narrowed revision or
+the 133 MHz grade.
 
 .. table:: What the recovered base changes
 
@@ -744,8 +745,8 @@ as released.
    ======================== ==================================================================
    Clocks, modes, ports     as the base (section 7)
    Synthesis                the same RTL synthesized again with a clock gate on every register
-                            enable that at least 32 bits share (612 inferred ``sg13g2_slgcp_1``
-                            of at most eight registers each, 4,772 bits), under the layout
+                            enable that at least 32 bits share (607 inferred ``sg13g2_slgcp_1``
+                            of at most eight registers each, 4,736 bits, in release 1.5), under the layout
                             constraints less the raw reset ports' exceptions
    Clock tree               built from the clock sources through every gate; the subtree
                             padding pads only the unit and bank gates and the register branch
@@ -791,8 +792,8 @@ padding cannot mend (insertion delay 2.833 ns and skew 1.244 ns, run 25).
 The tree builder therefore builds from the clock sources through every
 gate and balances the branches behind the gates against the rest of the
 tree, and the subtree padding pads only the unit and bank gates and the
-register branch. The skew at slow rises from the base's 0.365 ns to
-0.513 ns within the 0.6 ns bound, and hold at fast keeps +0.056 ns.
+register branch. The skew at slow is 0.539 ns within the 0.6 ns bound,
+against the base's 0.390 ns, and hold at fast keeps +0.012 ns (run 28).
 
 14.3 Fill
 ---------
@@ -806,9 +807,10 @@ endpoint missed setup by 0.022 ns with the fill grounded (run 23).
 14.4 Result
 -----------
 
-The power goal is met: the recovered base draws 88.01 mW (run 25). The
+The power goal is met: the recovered base draws 88.46 mW (run 28, after
+the reset change of release 1.5; 88.01 mW in release 1.4, run 25). The
 change that run 22 named in the RTL, clock gates on the storage entries,
 was made by synthesis from the RTL's own write enables, so the RTL stays
-the base's; the synthesized netlist is new (56,458 cells against the
-base's 67,710), and the RTL check proves it against the RTL as for the
+the base's; the synthesized netlist is its own (56,661 cells against the
+base's 68,058), and the RTL check proves it against the RTL as for the
 base.

@@ -135,4 +135,7 @@ count. The flow's own timing of the final layouts:
    ================== ============ ============ ============ ============
 
 The base and narrowed figures are those of the scan output fix, the final
-stage of both. The sign-off figures follow in run 28.
+stage of both. The grade's and the recovered base's layouts here lack the
+move of their register-level clock gates, which the change for the DOUT
+chains had cut out of their clock script; run 28 found it and gives the
+layouts that replaced them, and the sign-off figures of all four.

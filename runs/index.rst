@@ -51,6 +51,14 @@ Area is the synthesized standard-cell area without the 1.294 mm2 of macros.
    24    power-recovered base    GDS           +0.722       0            +0.046       -         0, dens. 1 0.984
    25    synthesis clock gates   GDS           +0.402       0            +0.056       607 red.  0 route    0.903
    26    release 1.4, rec. base  GDS           +0.402       0            +0.056       -         0, dens. 1 0.903
+   27    reset mend, base        GDS           +0.236       0            +0.061       897 red.  -          0.986
+   27    reset mend, narrowed    GDS           +0.336       0            +0.046       1,415 red -          0.986
+   27    reset mend, grade       GDS           +0.132       0            +0.045       425 red.  -          0.987
+   27    reset mend, rec. base   GDS           +0.189       0            +0.051       1,472 red -          0.905
+   28    release 1.5, base       GDS           +0.237       0            +0.060       -         0, dens. 1 0.986
+   28    release 1.5, narrowed   GDS           +0.336       0            +0.046       -         0, dens. 2 0.986
+   28    release 1.5, grade      GDS           +0.094       0            +0.031       -         0          0.987
+   28    release 1.5, rec. base  GDS           +0.442       0            +0.012       -         no result  0.905
    ===== ======================= ============= ============ ============ ============ ========= ========== ===========
 
 Hold in run 03 is the worst at either corner with ideal clocks and no hold
@@ -88,4 +96,9 @@ on its wide register enables and builds its tree through every gate
 (88.01 mW); its timing is the sign-off command's, its overflow that of its
 first global route, and its area the new netlist's. Run 26 is the release
 run of release 1.4, in which all four release configurations passed at
-the release bars and the recovered base gave run 25's figures.
+the release bars and the recovered base gave run 25's figures. Run 27
+lays out all four builds again after the reset change of release 1.5,
+with the flow's own timing (the scan output fix's for the base and the
+narrowed revision) and the overflow of the last global route iteration.
+Run 28 gives the record runs and the release run of release 1.5, with the
+sign-off command's timing.
