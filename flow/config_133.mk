@@ -45,6 +45,10 @@ export SIC_DIE_SIZE = 2824.80 1765.26
 export GPL_TIMING_DRIVEN = 1
 # The scan outputs are gated with test_mode in the stitch.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SIC_GRADE)/place_hook.tcl
+# The core reset's synchronizer and test-mode mux go to the centre of their
+# loads, with the reset's placement buffers taken out, before the resize
+# step buffers it again.
+export PRE_RESIZE_TCL = $(SIC_GRADE)/reset_place.tcl
 
 #------------------------------------------------------------------------------
 # Clock tree

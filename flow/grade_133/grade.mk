@@ -13,7 +13,7 @@
 GRADE_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 GRADE_BUILD   ?= $(GRADE_ROOT)/build/grade_133
 GRADE_THREADS  = 8
-GRADE_HOOKS    = clock_tree cts_repair place_hook scan_out_gates
+GRADE_HOOKS    = clock_tree cts_repair place_hook scan_out_gates reset_place
 GRADE_INPUTS   = $(GRADE_ROOT)/flow/config.mk $(foreach hook,$(GRADE_HOOKS),$(GRADE_ROOT)/flow/grade_133/$(hook).tcl)
 
 GRADE_STAGES = $(MAKE) --no-print-directory -f $(GRADE_ROOT)/flow/flow.mk FLOW_BUILD=$(GRADE_BUILD) \
