@@ -21,7 +21,9 @@ NARROW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # The base's stages from the clock tree on, on the narrowed build folder.
 # Its placement is made here, so the base's rules for it are set aside.
+# Its metal fill has rules of its own (eco/narrow/fill_rules.py).
 NARROW_STAGES = $(MAKE) --no-print-directory -f $(NARROW_ROOT)/flow/flow.mk FLOW_BUILD=$(NARROW_BUILD) \
+    FLOW_FILL_RULES=$(NARROW_ROOT)/eco/narrow/fill_rules.py \
     -o $(NARROW_BUILD)/place.hash -o $(NARROW_BUILD)/place.odb
 
 .PHONY: narrow-place narrow-cts narrow-groute narrow-route narrow-final narrow-layout \
