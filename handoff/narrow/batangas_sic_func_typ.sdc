@@ -21,20 +21,20 @@ set_timing_derate -late 1.05 -net_delay
 
 set_max_fanout 8 [current_design]
 
-# clk budgets count from the clock at g_lane[0].u_lane.u_fifo.pairs[1][29]$_DFFE_PP_/CLK, 1.1403 ns early and 1.2604 ns late.
+# clk budgets count from the clock at g_lane[0].u_lane.u_gain.total_real[7]$_DFF_P_/CLK, 1.1403 ns early and 1.2603 ns late.
 set_propagated_clock [get_clocks clk]
 # pclk budgets count from the clock at u_regs.address_q[3]$_DFFE_PP_/CLK, 0.2416 ns early and 0.2671 ns late.
 set_propagated_clock [get_clocks pclk]
 
-set_input_delay 4.5604 -clock clk -max [get_ports -filter {direction == input} smp_*]
+set_input_delay 4.5603 -clock clk -max [get_ports -filter {direction == input} smp_*]
 set_input_delay 1.1403 -clock clk -min [get_ports -filter {direction == input} smp_*]
-set_input_delay 5.7604 -clock clk -max [get_ports -filter {direction == input} desc_*]
+set_input_delay 5.7603 -clock clk -max [get_ports -filter {direction == input} desc_*]
 set_input_delay 1.1403 -clock clk -min [get_ports -filter {direction == input} desc_*]
 
 set_output_delay 3.3259 -clock clk -max [get_ports desc_ready]
 set_output_delay -1.2266 -clock clk -min [get_ports desc_ready]
 
-set_input_delay 5.0604 -clock clk -max [get_ports -filter {direction == input} det_*]
+set_input_delay 5.0603 -clock clk -max [get_ports -filter {direction == input} det_*]
 set_input_delay 1.1403 -clock clk -min [get_ports -filter {direction == input} det_*]
 
 set_output_delay 2.6259 -clock clk -max [get_ports {det_head[0]}]
@@ -286,7 +286,7 @@ set_output_delay -0.2519 -clock pclk -min [get_ports {prdata[9]}]
 set_output_delay -0.2519 -clock pclk -min [get_ports pready]
 set_output_delay -0.2519 -clock pclk -min [get_ports pslverr]
 
-set_input_delay 3.2604 -clock clk -max [get_ports {scan_en test_mode}]
+set_input_delay 3.2603 -clock clk -max [get_ports {scan_en test_mode}]
 set_input_delay 1.1403 -clock clk -min [get_ports {scan_en test_mode}]
 
 set_case_analysis 0 [get_ports scan_in*]
@@ -298,17 +298,17 @@ set_output_delay 0.8597 -clock clk -max [get_ports {scan_out[3]}]
 set_output_delay 0.8597 -clock clk -max [get_ports {scan_out[4]}]
 set_output_delay 0.8597 -clock clk -max [get_ports {scan_out[5]}]
 set_output_delay 0.8597 -clock clk -max [get_ports {scan_out[6]}]
-set_output_delay -1.2604 -clock clk -min [get_ports {scan_out[0]}]
-set_output_delay -1.2604 -clock clk -min [get_ports {scan_out[1]}]
-set_output_delay -1.2604 -clock clk -min [get_ports {scan_out[2]}]
-set_output_delay -1.2604 -clock clk -min [get_ports {scan_out[3]}]
-set_output_delay -1.2604 -clock clk -min [get_ports {scan_out[4]}]
-set_output_delay -1.2604 -clock clk -min [get_ports {scan_out[5]}]
-set_output_delay -1.2604 -clock clk -min [get_ports {scan_out[6]}]
+set_output_delay -1.2603 -clock clk -min [get_ports {scan_out[0]}]
+set_output_delay -1.2603 -clock clk -min [get_ports {scan_out[1]}]
+set_output_delay -1.2603 -clock clk -min [get_ports {scan_out[2]}]
+set_output_delay -1.2603 -clock clk -min [get_ports {scan_out[3]}]
+set_output_delay -1.2603 -clock clk -min [get_ports {scan_out[4]}]
+set_output_delay -1.2603 -clock clk -min [get_ports {scan_out[5]}]
+set_output_delay -1.2603 -clock clk -min [get_ports {scan_out[6]}]
 set_output_delay 1.7584 -clock pclk -max [get_ports {scan_out[7]}]
 set_output_delay -0.2671 -clock pclk -min [get_ports {scan_out[7]}]
 
-set_input_delay 1.2604 -clock clk -max [get_ports rst_n]
+set_input_delay 1.2603 -clock clk -max [get_ports rst_n]
 set_input_delay 1.1403 -clock clk -min [get_ports rst_n]
 set_input_delay 0.2671 -clock pclk -max [get_ports presetn]
 set_input_delay 0.2416 -clock pclk -min [get_ports presetn]
