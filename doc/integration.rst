@@ -159,43 +159,48 @@ from the TopMetal1 supply pins.
 The density rules of the kit judge a filled chip, so the sign-off runs
 them in a configuration of their own, the density configuration, on the
 same filled GDS and database as each revision's release configuration and
-with the same limits. ``make signoff`` runs it for both revisions beside
+with the same limits. ``make signoff`` runs it for all four builds after
 the release runs, which hold the deck's main rules (and its extra rules in
-every run but a release). Every density rule passes in both revisions
-except TM2.c, which wants at least 25% TopMetal2 over the block: TopMetal2
-is the chip's, the block leaves it empty, and TM2.c stays open as a fault of
-the sign-off command (``tool:``) that the chip's own TopMetal2 fill over the
-block must meet. The table gives each layer's global density on the filled
-GDS of release 1.2 from the density configuration (run 17).
+every run but a release). Every density rule passes in every build except
+TM2.c, which wants at least 25% TopMetal2 over the block: TopMetal2 is the
+chip's, the block leaves it empty, and TM2.c stays open as a fault of the
+sign-off command (``tool:``) that the chip's own TopMetal2 fill over the
+block must meet. The narrowed revision, the 133 MHz grade and the
+power-recovered base fill Metal3 to 0.50 um of other metal instead of
+0.80 um, because their routing leaves less of their outline free on
+Metal3: with 0.80 um the narrowed revision of release 1.5 had 34.85%
+(M3.j, run 28). The table gives each layer's global density on the filled
+GDS of release 1.5 from the density configuration.
 
-.. table:: Global density of the filled GDS, density configuration (run 17)
+.. table:: Global density of the filled GDS of release 1.5, density configuration (runs 28 and 29)
 
-   ========== ============ ============ ============ ============
-   Layer      Kit's range  Base         Narrowed     Rule
-   ========== ============ ============ ============ ============
-   Activ      35 to 55%    39.20%       39.81%       pass
-   GatPoly    15% or more  20.54%       19.79%       pass
-   Metal1     35 to 60%    37.91%       38.99%       pass
-   Metal2     35 to 60%    38.82%       37.22%       pass
-   Metal3     35 to 60%    36.57%       35.64%       pass
-   Metal4     35 to 60%    46.65%       45.21%       pass
-   Metal5     35 to 60%    51.41%       50.18%       pass
-   TopMetal1  25 to 70%    48.99%       48.99%       pass
-   TopMetal2  25 to 70%    0.00%        0.00%        TM2.c, open
-   ========== ============ ============ ============ ============
+   ========== ============ ============ ============ ============ ============ ============
+   Layer      Kit's range  Base         Narrowed     Grade        Rec. base    Rule
+   ========== ============ ============ ============ ============ ============ ============
+   Activ      35 to 55%    39.18%       39.82%       39.15%       38.90%       pass
+   GatPoly    15% or more  20.54%       19.77%       20.59%       20.94%       pass
+   Metal1     35 to 60%    38.26%       39.38%       38.92%       39.25%       pass
+   Metal2     35 to 60%    38.63%       36.61%       38.39%       40.44%       pass
+   Metal3     35 to 60%    37.04%       37.32%       37.97%       39.30%       pass
+   Metal4     35 to 60%    46.12%       43.93%       45.06%       46.09%       pass
+   Metal5     35 to 60%    51.74%       51.05%       50.59%       51.14%       pass
+   TopMetal1  25 to 70%    48.99%       48.99%       48.99%       48.99%       pass
+   TopMetal2  25 to 70%    0.00%        0.00%        0.00%        0.00%        TM2.c, open
+   ========== ============ ============ ============ ============ ============ ============
 
-Metal3 has the thinnest margin, 0.64 points in the narrowed revision. The
-fix of release 1.2 moved no layer by more than 0.07 points from release 1.1
-(run 15). The deck's windowed density rules pass on every layer as well.
+The base's figures are those of run 28, the others those of run 29.
+Metal2 has the thinnest margin, 1.61 points in the narrowed revision. The
+deck's windowed density rules pass on every layer as well.
 
 The extraction of the flow and the SPEF of the hand-off leave the fill out.
 With every fill shape tied to ``VSS``, which couples more than floating
 fill, the flow's setup slack of func mode at slow falls from +0.238 to
-+0.032 ns in the base and from +0.336 to +0.207 ns in the narrowed
-revision, and its hold slack at fast goes from +0.060 to +0.063 ns and
-from +0.046 to +0.050 ns (release 1.5, run 28). A chip that extracts the
-block with its fill should expect about that, and the base keeps little
-setup margin for it. The chip's TopMetal2 over the block couples
++0.032 ns in the base (run 28) and from +0.336 to +0.200 ns in the
+narrowed revision (run 29), and its hold slack at fast goes from +0.060 to
++0.063 ns and from +0.045 to +0.050 ns. In the 133 MHz grade setup falls
+from +0.106 to +0.006 ns and hold goes from +0.035 to +0.050 ns (run 29).
+A chip that extracts the block with its fill should expect about that,
+and the base and the grade keep little setup margin for it. The chip's TopMetal2 over the block couples
 to the TopMetal1 fill as well, which no run of the block covers.
 
 3 Pins
@@ -615,7 +620,7 @@ resized, all buffers, inverter pairs and sizes. The spare cells are the
 same in both, and the scan output fix takes the same 17 of them in both.
 
 The table compares the main figures of the two revisions of release 1.5,
-from the runs of run 28.
+from the runs of run 28 (base) and run 29 (narrowed revision).
 
 .. table:: Figures of the two revisions
 
@@ -628,7 +633,7 @@ from the runs of run 28.
    Wire length                        5.58 m                 5.64 m
    DRC markers, main rules            0                      0
    DRC markers, extra rules           not run                not run
-   Density rules broken               1 (TM2.c)              2 (M3.j, TM2.c)
+   Density rules broken               1 (TM2.c)              1 (TM2.c)
    ================================== ====================== ======================
 
 9 Hand-off Views
@@ -772,7 +777,7 @@ chip reads from the block's views therefore comes from
 ``handoff/grade_133`` (``make handoff-grade``, built into
 ``build/handoff/grade_133``), not from ``handoff/base``. The table gives
 the figures in which the grade differs from the base of release 1.5, from
-run 28.
+runs 28 (base) and 29 (grade).
 
 .. table:: The grade against the base of release 1.5
 
@@ -781,19 +786,19 @@ run 28.
    ===================================== ================ ================
    ``clk`` period, func mode             8.333 ns         7.5 ns
    Advance at 3.84 MS/s                  64,000 cycles    71,111 cycles
-   Power, workload, typical              108.8 mW         120.1 mW
-   Energy of the workload window         46.2 uJ          45.8 uJ
-   Static IR drop, worst rail (share)    0.151%           0.088%   
+   Power, workload, typical              108.8 mW         119.2 mW
+   Energy of the workload window         46.2 uJ          45.5 uJ
+   Static IR drop, worst rail (share)    0.151%           0.072%
    Idle over full-load cell power        2.4%             2.8%
-   clk insertion delay, slow (own)       1.948 ns         2.278 ns
-   clk skew, slow, every sink (own)      0.390 ns         0.522 ns
-   clk skew, slow, without DOUT (own)    0.390 ns         0.356 ns
-   Setup slack, slow                     +0.237 ns        +0.094 ns
-   Hold slack, fast                      +0.060 ns        +0.031 ns
+   clk insertion delay, slow (own)       1.948 ns         2.085 ns
+   clk skew, slow, every sink (own)      0.390 ns         0.520 ns
+   clk skew, slow, without DOUT (own)    0.390 ns         0.324 ns
+   Setup slack, slow                     +0.237 ns        +0.107 ns
+   Hold slack, fast                      +0.060 ns        +0.035 ns
    Spare cells free                      739 of 756       756 of 756
    ===================================== ================ ================
 
-The period sets the power: the energy of the workload window is within 1%
+The period sets the power: the energy of the workload window is within 2%
 of the base's, and the grade spends it in 10% less time. The supply pins
 and the grid are unchanged, and the static drop stays the block's own
 share with the pins fed ideally, an estimate as in section 4.2.
@@ -824,8 +829,10 @@ outline, the supply pins and grid, the resets and their rules (section 7),
 the modes and their constraints but for the ``clk`` period, and every
 limit of the specification but the period are those of the base. The
 grade carries the fill of section 2.4, and its timing with the fill tied
-to ground misses setup at slow by 0.113 ns on 17 endpoints in release 1.5,
-with +0.037 ns of hold at fast (run 28), which stands open.
+to ground keeps +0.006 ns of setup at slow and +0.050 ns of hold at fast
+in release 1.5 (run 29). The grade places its core reset synchronizer and
+the test-mode reset mux at the centre of their loads (run 29); the ports
+and the reset's rules are unchanged.
 
 11 The Power-Recovered Base
 ===========================
@@ -836,10 +843,10 @@ again for less workload power, from the same frozen RTL and the same
 It is a drop-in part for the base: the outline, ports, pins, pin order,
 supply pins and grid are those of sections 2 to 4, and the sign-off
 command's frozen check holds its ports, pin shapes, pin order and outline
-against release 1.2's base layout. It draws 88.49 mW over the workload
+against release 1.2's base layout. It draws 88.46 mW over the workload
 against its goal of 97.9 mW and the base's 108.81 mW. It was first
 released in release 1.4 (runs 25 and 26) and laid out again in release
-1.5 (run 28).
+1.5 (run 28), where its release sign-off passed (run 29).
 
 11.1 What differs for the chip
 ------------------------------
@@ -854,7 +861,7 @@ handoff-lp``, built into ``build/handoff/lp``): the abstract, the timing
 models at slow, typical and fast and the SDC of each mode and corner,
 which the sign-off command's rebuilt check holds equal to the built ones
 and whose model and SDC checks pass. The table gives the figures in
-which it differs from the base of release 1.5, from run 28.
+which it differs from the base of release 1.5, from runs 28 and 29.
 
 .. table:: The recovered base against the base of release 1.5
 
@@ -867,10 +874,10 @@ which it differs from the base of release 1.5, from run 28.
    clk insertion delay, fast (own)       0.888 ns         1.003 ns
    clk skew, slow, every sink (own)      0.390 ns         0.539 ns
    clk skew, fast (own)                  0.198 ns         0.226 ns
-   Clock slew at registers, typical      105.3 ps         no result
+   Clock slew at registers, typical      105.3 ps         106.0 ps
    Idle standard-cell power (own)        1.974 mW         1.342 mW
    Idle over full-load cell power        2.4%             2.1%
-   Static IR drop, worst rail (share)    0.151%           no result
+   Static IR drop, worst rail (share)    0.151%           0.060%
    Setup slack, slow                     +0.237 ns        +0.442 ns
    Hold slack, fast                      +0.060 ns        +0.012 ns
    Synthesized cells                     68,058           56,661

@@ -487,7 +487,7 @@ in this order of ``n`` from 0 to 7: 10, 6, 2, 0, 4, 8, 12, 13.
 8.6 Fill
 --------
 
-The handed-off GDS of both revisions is filled. Metal fill on Metal1 to
+The handed-off GDS of every build is filled. Metal fill on Metal1 to
 TopMetal1 is placed on the routed database, so it stands in the database,
 the DEF and the GDS alike. Activ fill is added to the GDS alone, where no
 cell stands (core margins and macro halos), because the cells leave the
@@ -500,7 +500,7 @@ The release configuration of each revision runs the kit's main rules on
 the filled GDS, and its extra rules in every run but a release. The density
 rules judge a filled chip, so they run in a configuration of their own, the
 density configuration, on the same filled GDS and database with the same
-limits, and ``make signoff`` runs it for both revisions beside the release
+limits, and ``make signoff`` runs it for all four builds after the release
 runs. Every density rule but TM2.c passes there, and the integration notes
 (section 2.4) give each layer's density with its run. TM2.c stays open in
 the pending list as a fault of the sign-off command (``tool:``), since it
@@ -511,10 +511,10 @@ over the block must meet TM2.c.
 The extracted parasitics and the sign-off timing leave the fill out. A run
 that ties every fill shape to ``VSS`` and extracts again bounds what the
 fill costs, since grounded fill couples more than floating fill. In func
-mode it takes 0.152 ns of setup slack at slow from the base and 0.207 ns
-from the narrowed revision, which keep +0.323 and +0.170 ns, and moves hold
-at fast by -0.008 and +0.008 ns, to +0.056 and +0.073 ns (runs, run 12,
-the flow's own timing).
+mode in release 1.5 it takes 0.206 ns of setup slack at slow from the base
+and 0.136 ns from the narrowed revision, which keep +0.032 and +0.200 ns,
+and moves hold at fast by +0.003 and +0.005 ns, to +0.063 and +0.050 ns
+(runs, runs 28 and 29, the flow's own timing).
 
 9 Size
 ======

@@ -59,6 +59,9 @@ Area is the synthesized standard-cell area without the 1.294 mm2 of macros.
    28    release 1.5, narrowed   GDS           +0.336       0            +0.046       -         0, dens. 2 0.986
    28    release 1.5, grade      GDS           +0.094       0            +0.031       -         0          0.987
    28    release 1.5, rec. base  GDS           +0.442       0            +0.012       -         no result  0.905
+   29    1.5 closed, narrowed    GDS           +0.336       0            +0.046       -         0, dens. 1 0.986
+   29    1.5 closed, grade       GDS           +0.107       0            +0.035       -         0, dens. 1 0.987
+   29    1.5 closed, rec. base   GDS           +0.442       0            +0.012       -         0, dens. 1 0.905
    ===== ======================= ============= ============ ============ ============ ========= ========== ===========
 
 Hold in run 03 is the worst at either corner with ideal clocks and no hold
@@ -101,4 +104,8 @@ lays out all four builds again after the reset change of release 1.5,
 with the flow's own timing (the scan output fix's for the base and the
 narrowed revision) and the overflow of the last global route iteration.
 Run 28 gives the record runs and the release run of release 1.5, with the
-sign-off command's timing.
+sign-off command's timing. Run 29 closes release 1.5's open items: the grade's
+core reset placed at the centre of its loads, the narrowed revision's
+Metal3 fill, and the release sign-offs and density runs of the narrowed
+revision, the grade and the recovered base, with the sign-off command's
+timing.
