@@ -105,8 +105,9 @@ each:
    SIGNOFF PASS batangas_sic_narrow: 32 passed; not applicable: levels, faults
 
 Both record checks passed against run 28's record. Two density runs had
-been started beside them; with 2 GB of memory left they were stopped, and
-ran again after.
+been started beside them; when the free memory fell to 6 GB they were
+stopped, and they ran again after. A single whole sign-off at a time is
+the rule that this run broke; both passed.
 
 .. table:: Sign-off figures of run 29
 
