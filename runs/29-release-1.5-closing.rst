@@ -9,8 +9,9 @@ Run 29: The Open Items of Release 1.5 Closed
 Run 28 left four items of release 1.5 open: the grade's grounded-fill
 check failed by 0.113 ns, the recovered base's release sign-off gave no
 verdict, the narrowed revision's density run broke M3.j, and the density
-configuration had not run on the grade and the recovered base. All runs
-below are in the build folder of the layouts, on this machine.
+configuration had not run on the grade and the recovered base. The runs
+of sections 1 to 5 are in the build folder of the layouts, those of
+section 6 in a clean checkout, all on this machine.
 
 1. The Recovered Base's Release Sign-off
 ========================================
@@ -167,12 +168,32 @@ empty build folder, built all four builds with ``make`` from 13:58 to
 runs above byte for byte, the base's that of run 28's release run. The
 grade's GDS files are of the same size and differ in 1,692 bytes: read
 record by record, only the library's and 281 structures' begin records
-differ, which hold the writer's date stamps. Its ``make signoff``
-started at 14:55 and had not ended when this record was written.
+differ, which hold the writer's date stamps. Its ``make signoff`` then
+ran from 14:56, the four release sign-offs one after the other at ten
+jobs each, the own checks of all four and the narrowed revision's
+comparison with the base beside them:
+
+.. code-block:: text
+
+   SIGNOFF PASS batangas_sic: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS batangas_sic_narrow: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS batangas_sic_133: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS batangas_sic_lp: 32 passed; not applicable: levels, faults
+   OWN CHECKS: base exit 0, narrowed exit 0, grade exit 0, recovered base exit 0
+   NARROWED AGAINST BASE: exit 0
+
+The four sign-offs ended at 15:31, 16:02, 16:30 and 17:01, each record
+check passing (18 of 18), with the figures of the tables above and run
+28's base (+0.237 / +0.060 ns, 108.81 mW, 0.151%). Commit 1066ff6 is
+release 1.5. The target's density runs started at 17:01 and had not ended
+when this record was written; those of sections 5 and run 28 ran on the
+same DEFs.
 
 7. Not Run
 ==========
 
 The deck's extra rules, which a release leaves out above 10,000 cells,
-did not run on any layout of release 1.5. The base's sign-off was not run
-again; its layout and inputs are those of run 28.
+did not run on any layout of release 1.5 to an end: a run of the grade's
+configuration on its drc check alone, with them, started at 15:26 beside
+the clean checkout's sign-off and had not ended when this record was
+written.
