@@ -195,5 +195,5 @@ same DEFs.
 The deck's extra rules, which a release leaves out above 10,000 cells,
 did not run on any layout of release 1.5 to an end: a run of the grade's
 configuration on its drc check alone, with them, started at 15:26 beside
-the clean checkout's sign-off and had not ended when this record was
-written.
+the clean checkout's sign-off and was stopped without a result at 17:17,
+after 111 minutes, to leave memory to that checkout's density runs.
