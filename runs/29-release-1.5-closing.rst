@@ -185,9 +185,11 @@ comparison with the base beside them:
 The four sign-offs ended at 15:31, 16:02, 16:30 and 17:01, each record
 check passing (18 of 18), with the figures of the tables above and run
 28's base (+0.237 / +0.060 ns, 108.81 mW, 0.151%). Commit 1066ff6 is
-release 1.5. The target's density runs started at 17:01 and had not ended
-when this record was written; those of sections 5 and run 28 ran on the
-same DEFs.
+release 1.5. The target's density runs started at 17:01, side by side:
+those of the narrowed revision, the grade and the recovered base ended by
+17:53 with TM2.c their one marker (exit 0, the row pending); the base's
+had not ended when this record was written, and run 28's, on the same
+DEF, broke TM2.c alone.
 
 7. Not Run
 ==========
