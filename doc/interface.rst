@@ -260,9 +260,10 @@ meant is the most recent one with those low bits, so ``d`` of section 5 is
 with the word's data, or zero data and ``det_rsp_miss`` high when the word is
 not live. ``det_req_ready`` is high only while the response FIFO (eight
 entries) has room for the request's response, so a stalled
-``det_rsp_ready`` stops new requests after eight. The port takes at most one
-request in two ``clk`` cycles. The time from a request to its response is
-not fixed (six cycles on an idle bank).
+``det_rsp_ready`` stops new requests after eight. Over time the port takes
+at most one request in two ``clk`` cycles, and after an idle spell it can
+take up to three in consecutive cycles. The time from a request to its
+response is not fixed (six cycles on an idle bank).
 
 A read of a word that has a lane's write-back pending waits for it and
 returns the new value. A read of a word that the writer is about to retire
