@@ -65,11 +65,16 @@ reads 1 and an access to any other register than ``ID`` and ``STATUS``
 completes at once with ``pslverr`` high, reads zero and has no effect. An
 APB access that is in progress when ``rst_n`` falls completes with
 ``pslverr`` high, unless the core has already answered it. The APB side's
-handshake sees the core reset from the third ``pclk`` edge after ``rst_n``
-falls, and an answer from the core that it takes before then completes the
-access normally, with the values from before the reset. A write that had
-already reached the core before the reset may still have taken effect,
-because every register write is idempotent.
+handshake sees every core reset, however short, from the third ``pclk``
+edge after ``rst_n`` falls, and an answer from the core that it takes
+before then completes the access normally, with the values from before the
+reset. An access that completes with ``pslverr`` has no effect after the
+reset, because the core performs no access after its reset until the
+handshake has seen the reset. A write that had already reached the core
+before the reset may still have taken effect, because every register write
+is idempotent. After a core reset the handshake passes no access to the
+core before the ninth ``pclk`` edge after ``rst_n`` rises, so an access to a
+core register there takes a few ``pclk`` cycles longer.
 
 2.2 APB reset alone
 -------------------

@@ -336,14 +336,36 @@ edges after the request falls. ``rst_n`` clears the acknowledge level and
 the core's registers, but not the held read data and error, because the
 APB side can still take them until it sees the core reset.
 
-The core reset reaches ``pclk`` twice. A reset synchronizer that asserts at
-once gives the answer to a transfer whose setup phase falls in a core
-reset, and only the ``pready`` register samples it. A two-stage synchronizer
-of the ``rst_n`` level, without a reset of its own, gives the view on which
-the handshake decides, so that every register of the handshake takes the
-same view at each ``pclk`` edge. The error and data of an answer given at
-once are loaded at every setup phase whatever the reset, and ``pslverr`` is
-that error gated by ``pready``.
+The core reset reaches ``pclk`` through a reset synchronizer, which asserts
+at once with ``rst_n`` and releases on the second ``pclk`` edge after it
+rises, so it holds even a reset that no ``pclk`` edge finds low. It gives the
+answer to a transfer whose setup phase falls in the reset, and only the
+``pready`` register samples it. A second two-stage synchronizer of its
+output, without a reset of its own, gives the view on which the handshake
+decides, so that every register of the handshake takes the same view at each
+``pclk`` edge. The error and data of an answer given at once are loaded at
+every setup phase whatever the reset, and ``pslverr`` is that error gated by
+``pready``.
+
+While the view shows the reset, the handshake launches no request, abandons
+a raised request and refuses a pending transfer, both with ``pslverr``, and
+holds its four-cycle settle count of the acknowledge at zero. The view lags
+the reset synchronizer by two edges, so at the first edge after a transfer
+is taken it can still show a reset that ended before the transfer began. The
+transfer waits at that edge and is refused only from the next one on.
+
+The view also goes to the core, through a synchronizer on ``clk``. After its
+reset the core serves no request until it has seen the view rise and fall
+and then the request low. By then the APB side has answered, with
+``pslverr`` or with the core's answer from before the reset, every transfer
+that it had raised before it saw the reset, so the core never performs one
+after the reset, and it loads its held read data and error only for a
+request that follows. The core is armed within three ``clk`` edges of the
+view's fall, and the settle count keeps the next request back for four
+``pclk`` cycles, so at the rated clocks the request never reaches a core
+that is not yet armed. With ``test_mode`` high the reset synchronizers are
+bypassed, and the handshake then sees only a core reset that a ``pclk``
+edge finds low.
 
 The descriptor SRAM is not reset. Its address, and the select between the
 held write's address and the dispatcher's, come from registers without a

@@ -138,6 +138,7 @@ module batangas_sic #(
   logic        core_acknowledge;
   logic [31:0] core_read_data;
   logic        core_error;
+  logic        core_reset_shown;
 
   // ---------------------------------------------------------------------------
   // Clock gates
@@ -372,7 +373,8 @@ module batangas_sic #(
     .core_write_data  (core_write_data),
     .core_acknowledge (core_acknowledge),
     .core_read_data   (core_read_data),
-    .core_error       (core_error)
+    .core_error       (core_error),
+    .core_reset_shown (core_reset_shown)
   );
 
   sic_csr #(
@@ -387,6 +389,7 @@ module batangas_sic #(
     .acknowledge     (core_acknowledge),
     .read_data       (core_read_data),
     .error           (core_error),
+    .reset_shown     (core_reset_shown),
     .writer_en       (writer_en),
     .dispatch_en     (dispatch_en),
     .det_share       (det_share),

@@ -16,6 +16,7 @@ module sic_csr #(
   output logic             acknowledge,
   output logic [31:0]      read_data,
   output logic             error,
+  input  logic             reset_shown,
 
   // Control
   output logic             writer_en,
@@ -57,6 +58,8 @@ module sic_csr #(
   // ---------------------------------------------------------------------------
 
   logic request_seen;
+  logic reset_shown_seen;
+  logic shown_q;
   logic armed_q;
   logic acknowledge_q;
   logic access;
@@ -68,9 +71,30 @@ module sic_csr #(
     .q     (request_seen)
   );
 
-  // A request is served only after it has been seen low once, so that a
-  // request still high across a core reset, which the APB side has already
-  // abandoned, is not served.
+  // The APB side's view of the core reset, which rises and falls once for
+  // every core reset however short
+  sic_sync u_reset_shown_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (reset_shown),
+    .q     (reset_shown_seen)
+  );
+
+  // After a core reset no request is served until the APB side has shown
+  // that it saw the reset and has shown it no longer, and the request has
+  // then been seen low. By then the APB side has answered with pslverr, or
+  // taken the answer to, every request that it raised before it saw the
+  // reset, and dropped it, so none of them is performed after the reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shown_q <= 1'b0;
+    end else if (reset_shown_seen) begin
+      shown_q <= 1'b1;
+    end
+  end
+
+  // A request is served only after it has been seen low once the reset has
+  // been shown, and each only once
   assign access = request_seen && armed_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -78,7 +102,7 @@ module sic_csr #(
       armed_q       <= 1'b0;
       acknowledge_q <= 1'b0;
     end else if (!request_seen) begin
-      armed_q       <= 1'b1;
+      armed_q       <= shown_q && !reset_shown_seen;
       acknowledge_q <= 1'b0;
     end else if (access) begin
       armed_q       <= 1'b0;
@@ -222,7 +246,8 @@ module sic_csr #(
   end
 
   // No reset: the APB side can still take these after rst_n has fallen,
-  // until it sees the core reset through its own synchronizer.
+  // until it sees the core reset through its own synchronizer. After the
+  // reset they are loaded again only once the APB side has shown the reset.
   always_ff @(posedge clk) begin
     if (access) begin
       read_data_q <= write ? 32'd0 : read_value;

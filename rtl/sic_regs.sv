@@ -25,7 +25,8 @@ module sic_regs (
   output logic [31:0] core_write_data,
   input  logic        core_acknowledge,
   input  logic [31:0] core_read_data,
-  input  logic        core_error
+  input  logic        core_error,
+  output logic        core_reset_shown
 );
 
   // ---------------------------------------------------------------------------
@@ -41,13 +42,14 @@ module sic_regs (
   // Core reset seen from pclk
   // ---------------------------------------------------------------------------
 
-  // core_in_reset asserts at once, so that a transfer that starts in a core
-  // reset is answered at once, and only pready_q samples it. The handshake
-  // decides on core_reset_seen, a copy synchronized in both directions, so
-  // that its registers all take one view of the reset at each edge.
+  // core_in_reset asserts at once with rst_n and ends on the second pclk
+  // edge after rst_n rises, so it holds every core reset, however short, for
+  // at least one pclk edge. A transfer that starts in it is answered at once,
+  // and only pready_q samples it. The handshake decides on core_reset_seen,
+  // core_in_reset through a second synchronizer, so that its registers all
+  // take one view of the reset at each edge and none misses a reset.
   logic core_running;
   logic core_in_reset;
-  logic core_level;
   logic core_reset_seen;
 
   sic_reset_sync u_core_reset_sync (
@@ -60,14 +62,17 @@ module sic_regs (
   assign core_in_reset = !core_running;
 
   // No reset, so that an APB reset leaves this view as it was
-  sic_sync u_core_level_sync (
+  sic_sync u_core_seen_sync (
     .clk   (pclk),
     .rst_n (1'b1),
-    .d     (core_rst_n),
-    .q     (core_level)
+    .d     (core_in_reset),
+    .q     (core_reset_seen)
   );
 
-  assign core_reset_seen = !core_level;
+  // The core serves no request after its reset until it has seen this level
+  // rise and fall, so it never performs a request that the handshake
+  // launched before it saw the reset and then answers with pslverr.
+  assign core_reset_shown = core_reset_seen;
 
   // ---------------------------------------------------------------------------
   // Acknowledge synchronizer
@@ -137,14 +142,21 @@ module sic_regs (
   // After a reset or an abandoned request the acknowledge must be seen low
   // for four pclk cycles before the next request. An acknowledge raised just
   // before the request fell can still be on its way, and would otherwise be
-  // taken as the answer to the next request.
+  // taken as the answer to the next request. The count also starts again
+  // while the core reset is seen, so that the core, which arms two or three
+  // clk edges after it sees core_reset_shown fall, is armed before the next
+  // request reaches it.
   assign settled = settle_count_q[2];
 
-  // A transfer taken at the last edge and not answered at once is pending
+  // A transfer taken at the last edge and not answered at once is pending.
+  // core_reset_seen lags core_in_reset by two edges, so at the first edge
+  // after the transfer was taken it can still show a reset that had ended
+  // when the transfer began. The transfer then waits, and is refused only
+  // from the next edge on, when the view covers its own setup edge.
   assign pending = pending_q || (taken_q && !pready_q);
 
   assign launch  = pending && !core_reset_seen && !request_q && !acknowledge_seen && settled;
-  assign refuse  = pending && core_reset_seen;
+  assign refuse  = pending_q && core_reset_seen;
   assign abandon = request_q && core_reset_seen;
   assign finish  = request_q && !core_reset_seen && acknowledge_seen;
 
@@ -171,7 +183,7 @@ module sic_regs (
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       settle_count_q <= 3'd0;
-    end else if (abandon) begin
+    end else if (abandon || core_reset_seen) begin
       settle_count_q <= 3'd0;
     end else if (!settled) begin
       settle_count_q <= acknowledge_seen ? 3'd0 : settle_count_q + 3'd1;

@@ -114,7 +114,7 @@ to_ns    = "advance_end_ns"
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
-reason = "outside resets, asserted at once and released through reset synchronizers; rst_n also reaches a two-stage synchronizer of its level on pclk, on which the register handshake decides"
+reason = "outside resets, asserted at once and released through reset synchronizers; the register handshake takes the core reset from its pclk reset synchronizer through a second synchronizer"
 
 [[crossing]]
 scheme = "other"
@@ -128,6 +128,11 @@ from   = ["u_regs.request_q", "u_csr.acknowledge_q"]
 reason = "request and acknowledge levels of the four-phase register handshake; presetn clears the request and rst_n the acknowledge at once, and each far side sees that through its synchronizer like any other change"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_core_seen_sync.stage2_q"]
+reason = "the register handshake's synchronized view of the core reset, which rises and falls once for every core reset however short; after its reset the core serves no request until it has seen this level rise and fall"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_regs.address_q", "u_regs.write_q", "u_regs.write_data_q"]
 reason = "held in pclk registers while the request level is high; the core takes them after its synchronized request rises. They have no reset: presetn clears the request at once but leaves them as they are through the two clk edges in which the core can still take them, and rst_n does not reach them"
@@ -135,4 +140,4 @@ reason = "held in pclk registers while the request level is high; the core takes
 [[crossing]]
 scheme = "qualified"
 from   = ["u_csr.read_data_q", "u_csr.error_q"]
-reason = "held in clk registers while the acknowledge level is high; the APB side takes them after its synchronized acknowledge rises. They have no reset: rst_n clears the acknowledge at once but leaves them as they are until the APB side decides on the core reset two pclk edges later, and presetn does not reach them"
+reason = "held in clk registers while the acknowledge level is high; the APB side takes them after its synchronized acknowledge rises. They have no reset: rst_n clears the acknowledge at once but leaves them as they are until the APB side decides on the core reset, and the core loads them again only after it has seen the APB side's view of its reset rise and fall. presetn does not reach them"
