@@ -15,6 +15,7 @@ include $(ROOT)/flow/lp/checks.mk
 include $(ROOT)/flow/handoff.mk
 include $(ROOT)/scripts/checks.mk
 include $(ROOT)/scripts/reset_skew.mk
+include $(ROOT)/scripts/short_reset.mk
 -include $(ROOT)/models/model.mk
 
 SIGNOFF_CONFIG   = signoff/batangas_sic.toml
@@ -193,4 +194,4 @@ grade-picture: grade-layout
 # -----------------------------------------------------------------------------
 
 ci: model-test lint floorplan-check-fails power-table-fails timing-classes-fails check-reset-skew check-reset-skew-fails \
-    signoff-function flow-ci equiv signoff-early
+    check-short-reset check-short-reset-fails signoff-function flow-ci equiv signoff-early

@@ -26,11 +26,17 @@ RESET_SKEW_MODELS = $(RESET_SKEW_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 
 # $(1) folder of sic_regs.sv, sic_csr.sv and sic_desc_store.sv, from the root.
 # The harness connects the test_mode input of sic_regs only where the file
-# declares one, as release 1.4's does.
+# declares one, as release 1.4's does, and the core reset view from sic_regs
+# to sic_csr only where each file declares its end, as release 1.4's do not.
 reset_skew_regs_define = $(if $(shell grep -lE '^\s*input\s+logic\s+test_mode\b' \
     $(RESET_SKEW_ROOT)/$(1)/sic_regs.sv 2>/dev/null),+define+REGS_TEST_MODE)
 
-reset_skew_apb = $(call reset_skew_regs_define,$(1)) --top reset_skew_apb_top \
+reset_skew_shown_define = $(if $(shell grep -lE '^\s*output\s+logic\s+core_reset_shown\b' \
+    $(RESET_SKEW_ROOT)/$(1)/sic_regs.sv 2>/dev/null),+define+REGS_RESET_SHOWN) \
+    $(if $(shell grep -lE '^\s*input\s+logic\s+reset_shown\b' \
+    $(RESET_SKEW_ROOT)/$(1)/sic_csr.sv 2>/dev/null),+define+CSR_RESET_SHOWN)
+
+reset_skew_apb = $(call reset_skew_regs_define,$(1)) $(call reset_skew_shown_define,$(1)) --top reset_skew_apb_top \
     tests/bench/reset_skew_pkg.sv tests/bench/reset_skew_apb_top.sv \
     rtl/sic_sync.sv rtl/sic_reset_sync.sv $(1)/sic_regs.sv $(1)/sic_csr.sv
 

@@ -74,6 +74,7 @@ module reset_skew_apb_top;
   logic        core_acknowledge;
   logic [31:0] core_read_data;
   logic        core_error;
+  logic        core_reset_shown;
 
   logic        writer_en;
   logic        dispatch_en;
@@ -140,6 +141,9 @@ module reset_skew_apb_top;
     .core_write_data  (core_write_data),
     .core_acknowledge (core_acknowledge),
     .core_read_data   (core_read_data),
+`ifdef REGS_RESET_SHOWN
+    .core_reset_shown (core_reset_shown),
+`endif
     .core_error       (core_error)
   );
 
@@ -155,6 +159,9 @@ module reset_skew_apb_top;
     .acknowledge     (core_acknowledge),
     .read_data       (core_read_data),
     .error           (core_error),
+`ifdef CSR_RESET_SHOWN
+    .reset_shown     (core_reset_shown),
+`endif
     .writer_en       (writer_en),
     .dispatch_en     (dispatch_en),
     .det_share       (det_share),
