@@ -194,4 +194,4 @@ grade-picture: grade-layout
 # -----------------------------------------------------------------------------
 
 ci: model-test lint floorplan-check-fails power-table-fails timing-classes-fails check-reset-skew check-reset-skew-fails \
-    check-short-reset check-short-reset-fails signoff-function flow-ci equiv signoff-early
+    check-short-reset check-short-reset-fails check-short-reset-early-fails signoff-function flow-ci equiv signoff-early

@@ -72,9 +72,9 @@ reset. An access that completes with ``pslverr`` has no effect after the
 reset, because the core performs no access after its reset until the
 handshake has seen the reset. A write that had already reached the core
 before the reset may still have taken effect, because every register write
-is idempotent. After a core reset the handshake passes no access to the
-core before the ninth ``pclk`` edge after ``rst_n`` rises, so an access to a
-core register there takes a few ``pclk`` cycles longer.
+is idempotent. After a core reset the core answers no access before the
+ninth ``pclk`` edge after ``rst_n`` rises, so an access to a core register
+there takes a few ``pclk`` cycles longer.
 
 2.2 APB reset alone
 -------------------
