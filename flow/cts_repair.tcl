@@ -185,6 +185,59 @@ foreach inst [$block getInsts] {
 }
 
 #------------------------------------------------------------------------------
+# Spread register-level gates
+#------------------------------------------------------------------------------
+
+# A register-level gate drives its few registers without a tree, and the
+# gate cell is the kit's weakest. Where the placer spreads them, as it put
+# five writer registers 242 um apart (run 30), the clock slew at typical
+# reached 202 ps against the 150 ps limit, and moving the gate does not help,
+# because its load stays the same. Such a gate gets one buffer at the centre
+# of its registers, ahead of the balance below, which then counts it. Spreads
+# up to 100 um measured 130 ps at most on the placement estimate.
+set spread_cell  sg13g2_buf_4
+set spread_limit 100.0
+foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst]} {
+        continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    set direct 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[is_clock_gate [$iterm getInst]] || [is_repeater [$iterm getInst]]} {
+            set direct 0
+        }
+        lassign [pin_location [pin_name $iterm]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {!$direct || [llength $xs] == 0} {
+        continue
+    }
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set spread [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    if {$spread <= $spread_limit} {
+        continue
+    }
+    set centre_x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+    set centre_y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+    insert_buffer -buffer_cell $spread_cell -net [get_nets [$net getName]] \
+        -location [list $centre_x $centre_y] -buffer_name clock_spread -net_name clock_spread
+    puts [format "Register-level gate %s: %d registers over %.0f um, buffer at %.1f %.1f um" \
+        [$inst getName] [llength $xs] $spread $centre_x $centre_y]
+}
+estimate_parasitics -placement
+
+#------------------------------------------------------------------------------
 # Subtree balance
 #------------------------------------------------------------------------------
 

@@ -141,8 +141,9 @@ set table [open $::env(SIC_CLASSES_OUT) w]
 puts $table [format "# mode %s corner %s check %s period %.3f endpoints %d worst %.4f total %.4f" \
     $mode $corner $check $period $count [worst_slack -$path_delay] $total]
 puts $table "# slack startpoint endpoint start_cell end_cell start_clock end_clock"
+# Six decimals, so that a violation of less than 0.05 ps keeps its sign.
 foreach row $rows {
-    puts $table [format "%.4f %s %s %s %s %s %s" {*}$row]
+    puts $table [format "%.6f %s %s %s %s %s %s" {*}$row]
 }
 close $table
 puts [format "  classes %-8s %-5s %-5s clk %.3f ns  WNS %8.3f ns  TNS %10.3f ns  %d endpoints" \
