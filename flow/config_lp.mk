@@ -62,3 +62,9 @@ export POST_CTS_TCL = $(SIC_LP)/cts_repair.tcl
 # margins.
 export SIC_RECOVER_POWER  = 100
 export SIC_RECOVER_MARGIN = 0.5
+
+# Slew repair on the global routes with a 10% margin. A delay cell of the
+# hold repair drove bank 6's A_DIN[23] with 0.627 ns of extracted slew at
+# slow against the pin's 0.595 ns, which the global routes' estimate had
+# passed (run 30).
+export SIC_ROUTE_SLEW_MARGIN = 10

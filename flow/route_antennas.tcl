@@ -14,8 +14,15 @@
 if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
+# SIC_ROUTE_SLEW_MARGIN, where a build gives it, is a slew margin in percent
+# for this repair, for a build whose extracted slews came out above the
+# global routes' estimate.
+set slew_args {}
+if {[info exists ::env(SIC_ROUTE_SLEW_MARGIN)] && $::env(SIC_ROUTE_SLEW_MARGIN) ne ""} {
+    lappend slew_args -slew_margin $::env(SIC_ROUTE_SLEW_MARGIN)
+}
 estimate_parasitics -global_routing
-repair_design -match_cell_footprint
+repair_design -match_cell_footprint {*}$slew_args
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
