@@ -110,7 +110,7 @@ of 84 cells (16 ``sg13g2_inv_2``, 16 ``sg13g2_nand2_1``, 16
 flip-flops' clock and reset pins included, is tied low by a tie cell of
 the group, outputs are open, the cells are fixed and don't-touch, and no
 spare is in a scan chain (Batangas-SIC Specification, section 8.5). The
-table gives the lower left corner of each group in release 1.5, which
+table gives the lower left corner of each group in release 1.6, which
 spans about 65 x 23 um.
 
 .. table:: Spare cell groups
@@ -118,15 +118,15 @@ spans about 65 x 23 um.
    ========= ==================================== =========== ===========
    Group     Unit                                 x (um)      y (um)
    ========= ==================================== =========== ===========
-   lane0     ``g_lane[0]``                        1,729.44      729.54
-   lane1     ``g_lane[1]``                        1,533.12    1,130.22
-   lane2     ``g_lane[2]``                          961.92      619.92
-   lane3     ``g_lane[3]``                        1,590.72      597.24
-   arbiter   ``u_arbiter``, arbiter and crossbar  1,278.72      812.70
-   writer    ``u_writer``                           813.12      585.90
-   desc      ``u_desc``                           1,128.96    1,538.46
-   det       ``u_det``                            2,290.08      185.22
-   regs      ``u_regs``, ``u_csr``, ``u_done``      451.68    1,512.00
+   lane0     ``g_lane[0]``                           1,464.00    1,243.62
+   lane1     ``g_lane[1]``                           2,035.20      567.00
+   lane2     ``g_lane[2]``                           1,591.68      737.10
+   lane3     ``g_lane[3]``                             891.84      359.10
+   arbiter   ``u_arbiter``, arbiter and crossbar     1,264.80      835.38
+   writer    ``u_writer``                              939.84      661.50
+   desc      ``u_desc``                              1,103.04    1,553.58
+   det       ``u_det``                               1,728.48      166.32
+   regs      ``u_regs``, ``u_csr``, ``u_done``         465.60    1,523.34
    ========= ==================================== =========== ===========
 
 2.4 Fill
@@ -194,13 +194,15 @@ deck's windowed density rules pass on every layer as well.
 
 The extraction of the flow and the SPEF of the hand-off leave the fill out.
 With every fill shape tied to ``VSS``, which couples more than floating
-fill, the flow's setup slack of func mode at slow falls from +0.238 to
-+0.032 ns in the base (run 28) and from +0.336 to +0.200 ns in the
-narrowed revision (run 29), and its hold slack at fast goes from +0.060 to
-+0.063 ns and from +0.045 to +0.050 ns. In the 133 MHz grade setup falls
-from +0.106 to +0.006 ns and hold goes from +0.035 to +0.050 ns (run 29).
-A chip that extracts the block with its fill should expect about that,
-and the base and the grade keep little setup margin for it. The chip's TopMetal2 over the block couples
+fill, the setup slack of func mode at slow falls from +0.476 to +0.357 ns
+in the base and from +0.075 to -0.116 ns in the narrowed revision, which
+then misses on three endpoints, and its hold slack at fast goes from
++0.061 to +0.071 ns and from +0.060 to +0.058 ns. In the 133 MHz grade
+setup falls from +0.219 to +0.159 ns and hold goes from +0.028 to
++0.043 ns, and in the recovered base setup goes from +0.580 to +0.478 ns
+and hold from +0.029 to +0.058 ns (run 30). A chip that extracts the block with its fill should expect about that,
+and must not take the narrowed revision of release 1.6 with grounded fill
+at the full 120 MHz at slow. The chip's TopMetal2 over the block couples
 to the TopMetal1 fill as well, which no run of the block covers.
 
 3 Pins
@@ -316,11 +318,11 @@ between the chip's feed points comes on top.
 .. table:: Static IR drop, block share
 
    ============================ ============================ ============================
-   Figure                       Base (run 28)                Narrowed
+   Figure                       Base (run 30)                Narrowed (run 30)
    ============================ ============================ ============================
-   VDD                          1.81 mV (0.151%)             0.736 mV (0.061%)
-   VSS                          0.865 mV (0.072%)            0.701 mV (0.058%)
-   Left to the chip grid        2.85% (34.2 mV at 1.20 V)    2.94% (35.3 mV at 1.20 V)
+   VDD                          0.610 mV (0.051%)            0.635 mV (0.053%)
+   VSS                          0.637 mV (0.053%)            0.686 mV (0.057%)
+   Left to the chip grid        2.95% (35.4 mV at 1.20 V)    2.94% (35.3 mV at 1.20 V)
    ============================ ============================ ============================
 
 The grid was sized by hand for 0.24 A with each strap fed only at its north
@@ -337,19 +339,18 @@ stopped and no descriptors.
 .. table:: Power at typical
 
    ========================================== ====================== ======================
-   Figure                                     Base (run 28)          Narrowed
+   Figure                                     Base (run 30)          Narrowed (run 30)
    ========================================== ====================== ======================
-   Full load, whole block (sign-off)          108.8 mW               108.8 mW
+   Full load, whole block (sign-off)          108.6 mW               110.7 mW
    Full load, SRAMs (sign-off)                14.5 mW                14.5 mW
-   Full load, clock network (sign-off)        18.7 mW                18.7 mW
-   Full load, standard cells (idle script)    81.5 mW                81.5 mW
-   Idle, standard cells (idle script)         1.97 mW                1.99 mW
-   Idle over full load, standard cells        2.4%                   2.4%
+   Full load, clock network (sign-off)        18.2 mW                20.1 mW
+   Full load, standard cells (idle script)    81.2 mW                83.4 mW
+   Idle, standard cells (idle script)         1.98 mW                2.08 mW
+   Idle over full load, standard cells        2.4%                   2.5%
    ========================================== ====================== ======================
 
 The idle power script works from simulations of its own, so its full-load
-figures lie below those of the sign-off command (95.9 mW for the whole
-block in the base, with 14.5 mW in the SRAMs). Its ratio of idle to full load is the figure held to the
+figures lie below those of the sign-off command. Its ratio of idle to full load is the figure held to the
 limit of 15%. The script writes its results to ``build/checks/power`` for
 the base and ``build/checks_narrow/power`` for the narrowed revision.
 
@@ -387,8 +388,10 @@ registered signals, to which the writer, descriptor-store and detector-port
 gates add their port's valid within its input budget (Batangas-SIC
 Specification, section 5.5). Synthesis adds
 15 register-level gates of four or more flip-flops, seven below the unit
-gates and eight on ``pclk``. ``pclk`` has a tree of its own from its west
-pin.
+gates and eight on ``pclk``. A register-level gate drives its flip-flops
+without a tree, and one whose flip-flops spread over more than 100 um
+drives them through one buffer at their centre (two gates in release 1.6).
+``pclk`` has a tree of its own from its west pin.
 
 The clock tree script takes the latest late arrival against the earliest
 early one with the 5% derates, so its figures read above those of the
@@ -401,18 +404,18 @@ registers, which is also the reference of the port budgets (section 6).
    Figure                                    Limit  Base slow Base fast Narrowed     Narrowed
                                                                         slow         fast
    ========================================= ====== ========= ========= ============ ============
-   clk insertion delay, clock tree script    2.7    1.948     0.888     2.068        0.926
-   clk skew, clock tree script               0.6    0.390     0.198     0.446        0.229
-   clk mean arrival, sign-off                none   1.740     0.783     1.854        0.827
-   pclk mean arrival, sign-off               none   0.363     0.169     0.391        0.172
-   clk port register skew, sign-off (func)   0.5    0.100     0.063     0.128        0.083
+   clk insertion delay, clock tree script    2.7    2.028     0.897     2.070        0.944
+   clk skew, clock tree script               0.6    0.409     0.197     0.363        0.225
+   clk mean arrival, sign-off                none   1.839     0.809     1.888        0.836
+   pclk mean arrival, sign-off               none   0.464     0.204     0.473        0.212
+   clk port register skew, sign-off (func)   0.5    0.134     0.073     0.090        0.079
    ========================================= ====== ========= ========= ============ ============
 
 The base figures of the clock tree script are in ``build/checks/clocks`` and
 those of the narrowed revision in ``build/checks_narrow/clocks``. The
-sign-off command also reports a skew of 0.215 ns and a clock pin slew of
-105.3 ps at typical (limit 150 ps) for the base (run 28), and 0.243 ns and
-105.8 ps for the narrowed revision.
+sign-off command also reports a skew of 0.228 ns and a clock pin slew of
+107.4 ps at typical (limit 150 ps) for the base, and 0.174 ns and 95.5 ps
+for the narrowed revision (run 30).
 
 5.3 Idle
 --------
@@ -567,7 +570,7 @@ in each mode:
    ======= ========= ========================================================
 
 The scan output fix builds the gates from 17 spare cells in the metal
-layers alone (runs 16 and 28), in release 1.5 from the ``writer`` group. In release 1.1 the scan outputs
+layers alone (runs 16 and 30), in release 1.6 from the ``lane3`` group. In release 1.1 the scan outputs
 followed the chain ends in every mode, and ``scan_out[6:0]`` were unknown
 after reset in four states. ``test_mode`` reaches the scan outputs
 combinationally, so the timing models hold arcs from ``test_mode`` to
@@ -582,12 +585,12 @@ Each revision holds nine groups of 84 spare cells with their tie cells, at
 the places given in section 2.3 (Batangas-SIC Specification, section 8.5).
 The scan output fix uses 17 of them, the same by name in both revisions.
 
-.. table:: Spare cells used by release 1.5 and left
+.. table:: Spare cells used by release 1.6 and left
 
    ============ ========================================================== ===================================
    Group        Used                                                       Left
    ============ ========================================================== ===================================
-   writer       nand2 0, 2, 4, 6, 8, 10, 12, 13; inv 0, 2, 4, 6, 8, 10,    inv 8, nand2 8, nor2 16, buf 11,
+   lane3        nand2 0, 2, 4, 6, 8, 10, 12, 13; inv 0, 2, 4, 6, 8, 10,    inv 8, nand2 8, nor2 16, buf 11,
                 12, 13; buf 0                                              mux2 12, dff 12
    other eight  none                                                       84 each: inv 16, nand2 16, nor2 16,
                                                                            buf 12, mux2 12, dff 12
@@ -615,22 +618,22 @@ tree, timing repair and routing then run again, with buffering and sizing as
 the only changes allowed to the netlist. The sign-off command's frozen check
 compares the narrowed layout with the base and requires the same logic, pin
 order and pins, the detector pins excepted. It passed on all four items
-(run 28 for release 1.5), with 3,575 cells added, 3,292 removed and 2,996
+(run 30 for release 1.6), with 4,143 cells added, 3,342 removed and 3,330
 resized, all buffers, inverter pairs and sizes. The spare cells are the
 same in both, and the scan output fix takes the same 17 of them in both.
 
-The table compares the main figures of the two revisions of release 1.5,
-from the runs of run 28 (base) and run 29 (narrowed revision).
+The table compares the main figures of the two revisions of release 1.6,
+from their release runs (run 30).
 
 .. table:: Figures of the two revisions
 
    ================================== ====================== ======================
    Figure                             Base                   Narrowed
    ================================== ====================== ======================
-   Placed cells                       83,090                 83,373
-   Setup slack, slow                  +0.237 ns              +0.336 ns
-   Hold slack, fast                   +0.060 ns              +0.046 ns
-   Wire length                        5.58 m                 5.64 m
+   Placed cells                       82,990                 83,788
+   Setup slack, slow                  +0.476 ns              +0.075 ns
+   Hold slack, fast                   +0.061 ns              +0.060 ns
+   Wire length                        5.70 m                 5.67 m
    DRC markers, main rules            0                      0
    DRC markers, extra rules           not run                not run
    Density rules broken               1 (TM2.c)              1 (TM2.c)
@@ -776,29 +779,29 @@ clock tree, scan order and parasitics are its own. Everything that the
 chip reads from the block's views therefore comes from
 ``handoff/grade_133`` (``make handoff-grade``, built into
 ``build/handoff/grade_133``), not from ``handoff/base``. The table gives
-the figures in which the grade differs from the base of release 1.5, from
-runs 28 (base) and 29 (grade).
+the figures in which the grade differs from the base of release 1.6, from
+their release runs (run 30).
 
-.. table:: The grade against the base of release 1.5
+.. table:: The grade against the base of release 1.6
 
    ===================================== ================ ================
    Figure                                Base             Grade
    ===================================== ================ ================
    ``clk`` period, func mode             8.333 ns         7.5 ns
    Advance at 3.84 MS/s                  64,000 cycles    71,111 cycles
-   Power, workload, typical              108.8 mW         119.2 mW
-   Energy of the workload window         46.2 uJ          45.5 uJ
-   Static IR drop, worst rail (share)    0.151%           0.072%
-   Idle over full-load cell power        2.4%             2.8%
-   clk insertion delay, slow (own)       1.948 ns         2.085 ns
-   clk skew, slow, every sink (own)      0.390 ns         0.520 ns
-   clk skew, slow, without DOUT (own)    0.390 ns         0.324 ns
-   Setup slack, slow                     +0.237 ns        +0.107 ns
-   Hold slack, fast                      +0.060 ns        +0.035 ns
+   Power, workload, typical              108.6 mW         121.1 mW
+   Energy of the workload window         46.1 uJ          46.2 uJ
+   Static IR drop, worst rail (share)    0.053%           0.074%
+   Idle over full-load cell power        2.4%             2.7%
+   clk insertion delay, slow (own)       2.028 ns         2.282 ns
+   clk skew, slow, every sink (own)      0.409 ns         0.587 ns
+   clk skew, slow, without DOUT (own)    0.409 ns         0.405 ns
+   Setup slack, slow                     +0.476 ns        +0.219 ns
+   Hold slack, fast                      +0.061 ns        +0.028 ns
    Spare cells free                      739 of 756       756 of 756
    ===================================== ================ ================
 
-The period sets the power: the energy of the workload window is within 2%
+The period sets the power: the energy of the workload window is within 1%
 of the base's, and the grade spends it in 10% less time. The supply pins
 and the grid are unchanged, and the static drop stays the block's own
 share with the pins fed ideally, an estimate as in section 4.2.
@@ -829,8 +832,8 @@ outline, the supply pins and grid, the resets and their rules (section 7),
 the modes and their constraints but for the ``clk`` period, and every
 limit of the specification but the period are those of the base. The
 grade carries the fill of section 2.4, and its timing with the fill tied
-to ground keeps +0.006 ns of setup at slow and +0.050 ns of hold at fast
-in release 1.5 (run 29). The grade places its core reset synchronizer and
+to ground keeps +0.159 ns of setup at slow and +0.043 ns of hold at fast
+in release 1.6 (run 30). The grade places its core reset synchronizer and
 the test-mode reset mux at the centre of their loads (run 29); the ports
 and the reset's rules are unchanged.
 
@@ -843,10 +846,10 @@ again for less workload power, from the same frozen RTL and the same
 It is a drop-in part for the base: the outline, ports, pins, pin order,
 supply pins and grid are those of sections 2 to 4, and the sign-off
 command's frozen check holds its ports, pin shapes, pin order and outline
-against release 1.2's base layout. It draws 88.46 mW over the workload
-against its goal of 97.9 mW and the base's 108.81 mW. It was first
-released in release 1.4 (runs 25 and 26) and laid out again in release
-1.5 (run 28), where its release sign-off passed (run 29).
+against release 1.2's base layout. It draws 88.26 mW over the workload
+against its goal of 97.9 mW and the base's 108.55 mW (run 30). It was
+first released in release 1.4 (runs 25 and 26) and laid out again in
+releases 1.5 (runs 28 and 29) and 1.6 (run 30).
 
 11.1 What differs for the chip
 ------------------------------
@@ -854,33 +857,34 @@ released in release 1.4 (runs 25 and 26) and laid out again in release
 The recovered base has a netlist of its own. Synthesis maps every register
 enable that at least 32 bits share to clock gates (607 inferred
 ``sg13g2_slgcp_1`` of at most eight registers each, over 4,736 bits)
-instead of enable multiplexers, so it has 56,661 synthesized cells against
-the base's 68,058; its placement, clock tree, scan order and parasitics
+instead of enable multiplexers, so it has 56,500 synthesized cells against
+the base's 67,796; its placement, clock tree, scan order and parasitics
 are its own too. The chip takes its views from ``handoff/lp`` (``make
 handoff-lp``, built into ``build/handoff/lp``): the abstract, the timing
 models at slow, typical and fast and the SDC of each mode and corner,
 which the sign-off command's rebuilt check holds equal to the built ones
 and whose model and SDC checks pass. The table gives the figures in
-which it differs from the base of release 1.5, from runs 28 and 29.
+which it differs from the base of release 1.6, from their release runs
+(run 30).
 
-.. table:: The recovered base against the base of release 1.5
+.. table:: The recovered base against the base of release 1.6
 
    ===================================== ================ ================
    Figure                                Base             Recovered base
    ===================================== ================ ================
-   Power, workload, typical              108.8 mW         88.5 mW
-   Clock network power (sign-off)        18.7 mW          12.2 mW
-   clk insertion delay, slow (own)       1.948 ns         2.356 ns
-   clk insertion delay, fast (own)       0.888 ns         1.003 ns
-   clk skew, slow, every sink (own)      0.390 ns         0.539 ns
-   clk skew, fast (own)                  0.198 ns         0.226 ns
-   Clock slew at registers, typical      105.3 ps         106.0 ps
-   Idle standard-cell power (own)        1.974 mW         1.342 mW
-   Idle over full-load cell power        2.4%             2.1%
-   Static IR drop, worst rail (share)    0.151%           0.060%
-   Setup slack, slow                     +0.237 ns        +0.442 ns
-   Hold slack, fast                      +0.060 ns        +0.012 ns
-   Synthesized cells                     68,058           56,661
+   Power, workload, typical              108.6 mW         88.3 mW
+   Clock network power (sign-off)        18.2 mW          12.2 mW
+   clk insertion delay, slow (own)       2.028 ns         2.442 ns
+   clk insertion delay, fast (own)       0.897 ns         1.026 ns
+   clk skew, slow, every sink (own)      0.409 ns         0.550 ns
+   clk skew, fast (own)                  0.197 ns         0.258 ns
+   Clock slew at registers, typical      107.4 ps         103.4 ps
+   Idle standard-cell power (own)        1.978 mW         1.428 mW
+   Idle over full-load cell power        2.4%             2.2%
+   Static IR drop, worst rail (share)    0.053%           0.050%
+   Setup slack, slow                     +0.476 ns        +0.580 ns
+   Hold slack, fast                      +0.061 ns        +0.029 ns
+   Synthesized cells                     67,796           56,500
    Spare cells free                      739 of 756       756 of 756
    ===================================== ================ ================
 
@@ -896,7 +900,7 @@ an AND gate per chain that the stitch placed; the flip-flops of each chain
 are ordered by their places in this layout, and the netlist is new, so
 test patterns are made for its own netlist. The scan step ties each
 inferred gate's test enable to ``scan_en``, so every register shifts
-(the own scan check flushes all eight chains, 8,742 flip-flops); in
+(the own scan check flushes all eight chains, 8,745 flip-flops); in
 capture the gates follow their enables, as in func mode. The 756 spare
 cells stand in the same nine groups as in the base, all of them
 free.
@@ -909,7 +913,7 @@ outline, the supply pins and grid, the resets and their rules (section 7),
 the modes and their constraints, and every limit of the specification are
 those of the base. The recovered base carries the fill of section 2.4 with
 the grade's Metal3 rule, and its timing with the fill tied to ground is
-+0.342 ns of setup at slow and +0.069 ns of hold at fast (run 26).
++0.478 ns of setup at slow and +0.058 ns of hold at fast (run 30).
 
 12 What Was Not Checked
 =======================

@@ -484,8 +484,8 @@ data pin to the new logic, and then retimes the block.
 
 The scan output fix takes 17 spare cells of the group nearest the scan
 output pins for the scan output gates (section 7), the same cells by name
-in both revisions. In release 1.5 that is the ``writer`` group (in
-releases 1.2 to 1.4 it was ``lane1``): for each chain a NAND2 of the chain's end and
+in both revisions. In release 1.6 that is the ``lane3`` group (in
+release 1.5 ``writer``, in releases 1.2 to 1.4 ``lane1``): for each chain a NAND2 of the chain's end and
 ``test_mode`` and an inverter that drives the port's output buffer, and one
 buffer that takes ``test_mode`` from the nearest net of its buffer tree and
 drives the eight NAND2 inputs (a fanout of 8, the kit's limit). The fix
@@ -493,12 +493,12 @@ script (``eco/scan_out``) picks the NAND2 cells nearest the pins and the
 inverters and buffer nearest those, takes them off their tie nets and wires
 them in the metal layers alone.
 
-.. table:: Spare cells used by release 1.5 and left
+.. table:: Spare cells used by release 1.6 and left
 
    ============ ========================================================== ===================================
    Group        Used                                                       Left
    ============ ========================================================== ===================================
-   writer       nand2 0, 2, 4, 6, 8, 10, 12, 13; inv 0, 2, 4, 6, 8, 10,    inv 8, nand2 8, nor2 16, buf 11,
+   lane3        nand2 0, 2, 4, 6, 8, 10, 12, 13; inv 0, 2, 4, 6, 8, 10,    inv 8, nand2 8, nor2 16, buf 11,
                 12, 13; buf 0                                              mux2 12, dff 12
    other eight  none                                                       84 each
    ============ ========================================================== ===================================
