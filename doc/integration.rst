@@ -170,26 +170,26 @@ power-recovered base fill Metal3 to 0.50 um of other metal instead of
 0.80 um, because their routing leaves less of their outline free on
 Metal3: with 0.80 um the narrowed revision of release 1.5 had 34.85%
 (M3.j, run 28). The table gives each layer's global density on the filled
-GDS of release 1.5 from the density configuration.
+GDS of release 1.6 from the density configuration.
 
-.. table:: Global density of the filled GDS of release 1.5, density configuration (runs 28 and 29)
+.. table:: Global density of the filled GDS of release 1.6, density configuration (run 30)
 
    ========== ============ ============ ============ ============ ============ ============
    Layer      Kit's range  Base         Narrowed     Grade        Rec. base    Rule
    ========== ============ ============ ============ ============ ============ ============
-   Activ      35 to 55%    39.18%       39.82%       39.15%       38.90%       pass
-   GatPoly    15% or more  20.54%       19.77%       20.59%       20.94%       pass
-   Metal1     35 to 60%    38.26%       39.38%       38.92%       39.25%       pass
-   Metal2     35 to 60%    38.63%       36.61%       38.39%       40.44%       pass
-   Metal3     35 to 60%    37.04%       37.32%       37.97%       39.30%       pass
-   Metal4     35 to 60%    46.12%       43.93%       45.06%       46.09%       pass
-   Metal5     35 to 60%    51.74%       51.05%       50.59%       51.14%       pass
+   Activ      35 to 55%    39.17%       39.86%       39.15%       38.92%       pass
+   GatPoly    15% or more  20.55%       19.75%       20.62%       20.92%       pass
+   Metal1     35 to 60%    38.64%       39.69%       39.05%       39.43%       pass
+   Metal2     35 to 60%    39.01%       37.01%       38.45%       40.42%       pass
+   Metal3     35 to 60%    36.80%       37.45%       38.27%       39.68%       pass
+   Metal4     35 to 60%    45.52%       44.30%       45.76%       46.18%       pass
+   Metal5     35 to 60%    51.19%       50.53%       51.46%       50.81%       pass
    TopMetal1  25 to 70%    48.99%       48.99%       48.99%       48.99%       pass
    TopMetal2  25 to 70%    0.00%        0.00%        0.00%        0.00%        TM2.c, open
    ========== ============ ============ ============ ============ ============ ============
 
-The base's figures are those of run 28, the others those of run 29.
-Metal2 has the thinnest margin, 1.61 points in the narrowed revision. The
+Metal3 has the thinnest margin, 1.80 points in the base, and Metal2 2.01
+points in the narrowed revision. The
 deck's windowed density rules pass on every layer as well.
 
 The extraction of the flow and the SPEF of the hand-off leave the fill out.

@@ -62,6 +62,10 @@ Area is the synthesized standard-cell area without the 1.294 mm2 of macros.
    29    1.5 closed, narrowed    GDS           +0.336       0            +0.046       -         0, dens. 1 0.986
    29    1.5 closed, grade       GDS           +0.107       0            +0.035       -         0, dens. 1 0.987
    29    1.5 closed, rec. base   GDS           +0.442       0            +0.012       -         0, dens. 1 0.905
+   30    short reset, base       GDS           +0.476       0            +0.061       1,020 red 0, dens. 1 0.984
+   30    short reset, narrowed   GDS           +0.075       0            +0.060       1,061 red 0, dens. 1 0.984
+   30    short reset, grade      GDS           +0.219       0            +0.028       1,145 red 0, dens. 1 0.987
+   30    short reset, rec. base  GDS           +0.580       0            +0.029       1,281 red 0, dens. 1 0.903
    ===== ======================= ============= ============ ============ ============ ========= ========== ===========
 
 Hold in run 03 is the worst at either corner with ideal clocks and no hold
@@ -108,4 +112,6 @@ sign-off command's timing. Run 29 closes release 1.5's open items: the grade's
 core reset placed at the centre of its loads, the narrowed revision's
 Metal3 fill, and the release sign-offs and density runs of the narrowed
 revision, the grade and the recovered base, with the sign-off command's
-timing.
+timing. Run 30 lays out all four builds again after the short core reset
+mend of release 1.6 and gives their release runs, with the sign-off
+command's timing and the overflow of the last global route iteration.
