@@ -482,12 +482,12 @@ is given in the Batangas-SIC Interface, section 2.
 
 .. table:: Resets
 
-   ======== ===== ==========================================================================================
+   ======== ===== ===============================================================================================================================
    Port     Clock Synchronizers
-   ======== ===== ==========================================================================================
-   rst_n    clk   one on ``clk``, one on ``pclk`` that asserts at once, and one of its level on ``pclk``
+   ======== ===== ===============================================================================================================================
+   rst_n    clk   one on ``clk``; on ``pclk`` one that asserts at once and a second of its output; and one of that second one's output on ``clk``
    presetn  pclk  one on ``pclk``
-   ======== ===== ==========================================================================================
+   ======== ===== ===============================================================================================================================
 
 In func mode the chip need not time either reset to a clock. The raw
 assertion is bounded to one core period inside the block and has no hold

@@ -338,14 +338,14 @@ APB side can still take them until it sees the core reset.
 
 The core reset reaches ``pclk`` through a reset synchronizer, which asserts
 at once with ``rst_n`` and releases on the second ``pclk`` edge after it
-rises, so it holds even a reset that no ``pclk`` edge finds low. It gives the
-answer to a transfer whose setup phase falls in the reset, and only the
-``pready`` register samples it. A second two-stage synchronizer of its
-output, without a reset of its own, gives the view on which the handshake
-decides, so that every register of the handshake takes the same view at each
-``pclk`` edge. The error and data of an answer given at once are loaded at
-every setup phase whatever the reset, and ``pslverr`` is that error gated by
-``pready``.
+rises, so it holds even a reset that no ``pclk`` edge finds low. It gives
+the answer to a transfer whose setup phase falls in the reset, and of the
+handshake's registers only the ``pready`` register samples it. A second
+two-stage synchronizer of its output, without a reset of its own, gives the
+view on which the handshake decides, so that every register of the handshake
+takes the same view at each ``pclk`` edge. The error and data of an answer
+given at once are loaded at every setup phase whatever the reset, and
+``pslverr`` is that error gated by ``pready``.
 
 While the view shows the reset, the handshake launches no request, abandons
 a raised request and refuses a pending transfer, both with ``pslverr``, and
