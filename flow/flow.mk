@@ -30,6 +30,11 @@ ORFS_LOGS    = $(ORFS_WORK)/logs/ihp-sg13g2/batangas_sic/base
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ORFS_WORK) \
     SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SIC_PIN_FILE=$(FLOW_PINS) $(LAYOUT_VARS)
+# Stock flow variables (NAME=value words) that a build of its own gives the
+# stages from the clock tree on; they enter the clock tree's content stamp,
+# so that the stages after it follow a change.
+FLOW_REPAIR_VARS ?=
+ORFS_REPAIR = $(ORFS) $(FLOW_REPAIR_VARS)
 
 # RTL sources named by the file list, relative to the repository root.
 FLOW_RTL = $(foreach file,$(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(FLOW_FILES) 2>/dev/null | grep -v '^[-+]'),\
@@ -81,7 +86,7 @@ $(FLOW_BUILD)/place.hash: $(FLOW_BUILD)/floorplan.odb flow-force
 	$(call content_stamp,$@,$(TOOL_VERSIONS),$(FLOW_BUILD)/floorplan.hash $(LAYOUT_INPUTS))
 
 $(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/place.odb flow-force
-	$(call content_stamp,$@,$(TOOL_VERSIONS) $(CTS_TOOL_ARGS),$(FLOW_BUILD)/place.hash $(CTS_INPUTS))
+	$(call content_stamp,$@,$(TOOL_VERSIONS) $(CTS_TOOL_ARGS)$(if $(FLOW_REPAIR_VARS), $(FLOW_REPAIR_VARS)),$(FLOW_BUILD)/place.hash $(CTS_INPUTS))
 
 $(FLOW_BUILD)/groute.hash: $(FLOW_BUILD)/cts.odb flow-force
 	$(call content_stamp,$@,$(TOOL_VERSIONS),$(FLOW_BUILD)/cts.hash $(GROUTE_INPUTS))
@@ -169,14 +174,14 @@ cts: $(FLOW_BUILD)/cts.odb
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.hash
 	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_*
-	$(ORFS) do-4_1_cts do-4_cts
+	$(ORFS_REPAIR) do-4_1_cts do-4_cts
 	cp $(ORFS_RESULTS)/4_cts.odb $@
 
 groute: $(FLOW_BUILD)/groute.odb
 
 $(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/groute.hash
 	rm -f $(ORFS_RESULTS)/5_*
-	$(ORFS) do-5_1_grt
+	$(ORFS_REPAIR) do-5_1_grt
 	cp $(ORFS_RESULTS)/5_1_grt.odb $@
 
 # Clock tree and timing in func mode at both corners, after the tree and
@@ -204,7 +209,7 @@ route: $(FLOW_BUILD)/route.odb
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.hash
 	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route* $(ORFS_RESULTS)/6_*
-	$(ORFS) do-5_2_route
+	$(ORFS_REPAIR) do-5_2_route
 	grep -h -e 'Number of violations' -e 'antenna violations' -e 'Total wire length =' $(ORFS_LOGS)/5_2_route.log
 	cp $(ORFS_RESULTS)/5_2_route.odb $@
 
@@ -255,8 +260,8 @@ $(FINAL_DIR)/batangas_sic.odb: $(FLOW_BUILD)/final.hash
 	rm -rf $(FINAL_DIR) $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route* $(ORFS_RESULTS)/6_*
 	mkdir -p $(FINAL_DIR)
 	python3 $(FLOW_FILL_RULES) $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(ORFS_WORK)/fill_rules.json
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$(ORFS) do-gds
+	$(ORFS_REPAIR) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS_REPAIR) do-gds
 	$(call final_outputs,$(ORFS_RESULTS),$(FINAL_DIR))
 
 $(FINAL_DIR)/batangas_sic.def $(FINAL_DIR)/batangas_sic.gds: $(FINAL_DIR)/batangas_sic.odb

@@ -19,11 +19,22 @@ NARROW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(NARROW_WORK) \
     SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SIC_PIN_FILE=$(NARROW_PINS) $(LAYOUT_VARS)
 
+# Setup margin of the timing repair after the clock tree and on the global
+# routes, in ns. At no margin the routed slack at slow came out up to
+# 0.63 ns below the global routes' estimate on the narrowed revision's worst
+# paths, which the repair never saw: weak gates driving long nets, at the
+# slow corner's 12% more capacitance. The metal fill, tied to ground, took
+# up to 0.19 ns more, and three endpoints failed (-0.116 ns). At 0.3 ns the
+# routed slack rose to +0.425 ns, and +0.390 ns with the fill grounded
+# (run 31).
+NARROW_SETUP_MARGIN ?= 0.3
+
 # The base's stages from the clock tree on, on the narrowed build folder.
 # Its placement is made here, so the base's rules for it are set aside.
 # Its metal fill has rules of its own (eco/narrow/fill_rules.py).
 NARROW_STAGES = $(MAKE) --no-print-directory -f $(NARROW_ROOT)/flow/flow.mk FLOW_BUILD=$(NARROW_BUILD) \
     FLOW_FILL_RULES=$(NARROW_ROOT)/eco/narrow/fill_rules.py \
+    FLOW_REPAIR_VARS="SETUP_SLACK_MARGIN=$(NARROW_SETUP_MARGIN)" \
     -o $(NARROW_BUILD)/place.hash -o $(NARROW_BUILD)/place.odb
 
 .PHONY: narrow-place narrow-cts narrow-groute narrow-route narrow-final narrow-layout \
@@ -105,7 +116,8 @@ NARROW_FLOORPLAN_CHECK = python3 $(NARROW_ROOT)/scripts/check_floorplan.py --sta
 .PHONY: narrow-own-checks narrow-floorplan-check narrow-floorplan-check-fails
 
 # The reset check's failing case reads only the RTL, so the base runs it.
-narrow-own-checks: narrow-floorplan-check narrow-floorplan-check-fails scan-out-fix-narrow
+narrow-own-checks: narrow-floorplan-check narrow-floorplan-check-fails narrow-check-fill narrow-check-fill-fails \
+    scan-out-fix-narrow
 	$(NARROW_CHECKS) check-scan check-scan-fails check-xprop check-scan-out-fails check-clocks check-idle-power \
 	    check-topmetal2 check-topmetal2-fails
 
@@ -125,3 +137,53 @@ narrow-floorplan-check-fails: narrow-floorplan-check
 	    > $(NARROW_ROOT)/build/checks_narrow/moved_pin.log 2>&1
 	grep '^FAIL: pin pclk' $(NARROW_ROOT)/build/checks_narrow/moved_pin.log
 	@echo "PASS: the floorplan check rejects the moved pin"
+
+#------------------------------------------------------------------------------
+# Grounded fill
+#------------------------------------------------------------------------------
+
+.PHONY: narrow-check-fill narrow-check-fill-fails narrow-check-fill-release-1-6
+
+NARROW_TOP    := $(abspath $(firstword $(MAKEFILE_LIST)))
+NARROW_SDC     = $(NARROW_ROOT)/constraints/func.sdc
+NARROW_PERIOD  = 8.333
+NARROW_SLACK_CHECK = python3 $(NARROW_ROOT)/scripts/slack_check.py
+
+# The sign-off extraction leaves the metal fill out. The fill is tied to
+# VSS and extracted by the fill timing of the endpoint tables, and func
+# mode must then meet setup at slow and hold at fast.
+# $(1) final folder, $(2) output folder
+define narrow_grounded_fill
+	@test -f $(1)/batangas_sic.odb || { echo "GROUNDED FILL FAIL: no routed final database in $(1)"; exit 1; }
+	$(MAKE) --no-print-directory -f $(NARROW_ROOT)/flow/timing_classes.mk CLASSES_ODB=$(1)/batangas_sic.odb \
+	    CLASSES_FILL_OUT=$(2) CLASSES_FILL_SDCS=$(NARROW_SDC) timing-classes-fill > $(2).log 2>&1 \
+	    || { tail -20 $(2).log; exit 1; }
+	grep -e '^Fill shapes tied to VSS' -e '^  final ' $(2).log
+	grep -q '^Fill shapes tied to VSS: [1-9]' $(2)/fill_ground.log \
+	    || { echo "GROUNDED FILL FAIL: the layout carries no metal fill"; exit 1; }
+	$(NARROW_SLACK_CHECK) worst --setup $(2)/func_setup.txt --hold $(2)/func_hold.txt --period $(NARROW_PERIOD) \
+	    --label "grounded fill"
+endef
+
+# The delivered layout: the narrowed revision with the scan output fix
+narrow-check-fill: scan-out-fix-narrow
+	mkdir -p $(NARROW_ROOT)/build/checks_narrow
+	$(call narrow_grounded_fill,$(SCAN_FIX_NARROW)/final,$(NARROW_ROOT)/build/checks_narrow/fill)
+
+# Release 1.6's narrowed layout, which the same stages build again at no
+# setup margin in a folder of its own, misses setup at slow with the fill
+# grounded and must fail.
+NARROW_RELEASE_1_6 = $(NARROW_ROOT)/build/narrow_release_1_6
+
+narrow-check-fill-fails:
+	$(MAKE) --no-print-directory -f $(NARROW_TOP) NARROW_BUILD=$(NARROW_RELEASE_1_6) NARROW_SETUP_MARGIN=0 narrow-final
+	mkdir -p $(NARROW_ROOT)/build/checks_narrow
+	! $(MAKE) --no-print-directory -f $(NARROW_TOP) narrow-check-fill-release-1-6 \
+	    > $(NARROW_ROOT)/build/checks_narrow/fill_release_1_6_check.log 2>&1
+	grep -e '^Fill shapes tied' -e '^  final ' -e '^  grounded fill ' -e '^FAIL:' -e '^GROUNDED FILL FAIL' \
+	    $(NARROW_ROOT)/build/checks_narrow/fill_release_1_6_check.log
+	grep -q '^FAIL: setup WNS -' $(NARROW_ROOT)/build/checks_narrow/fill_release_1_6_check.log
+	@echo "PASS: the grounded-fill check rejects release 1.6's narrowed layout"
+
+narrow-check-fill-release-1-6:
+	$(call narrow_grounded_fill,$(NARROW_RELEASE_1_6)/final,$(NARROW_ROOT)/build/checks_narrow/fill_release_1_6)
