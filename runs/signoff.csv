@@ -50,16 +50,16 @@ batangas_sic_lp,wire_length_um,5.36052e+06
 batangas_sic_narrow,bench_advance_cycles,50908
 batangas_sic_narrow,bench_advance_end_ns,630348
 batangas_sic_narrow,bench_advance_start_ns,206077
-batangas_sic_narrow,cell_area_um2,1.25279e+06
+batangas_sic_narrow,cell_area_um2,1.25435e+06
 batangas_sic_narrow,core_area_um2,4.56547e+06
 batangas_sic_narrow,die_area_um2,4.73655e+06
 batangas_sic_narrow,excepted_endpoints,848
 batangas_sic_narrow,exceptions,12
-batangas_sic_narrow,hold_slack_ns,0.059512
+batangas_sic_narrow,hold_slack_ns,0.064036
 batangas_sic_narrow,max_delays_ns,48.333
 batangas_sic_narrow,period_ns,8.333
-batangas_sic_narrow,power_mw,110.719
-batangas_sic_narrow,setup_slack_ns,0.074996
+batangas_sic_narrow,power_mw,110.721
+batangas_sic_narrow,setup_slack_ns,0.425394
 batangas_sic_narrow,synth_cells,67796
 batangas_sic_narrow,timed_endpoints,69514
-batangas_sic_narrow,wire_length_um,5.67429e+06
+batangas_sic_narrow,wire_length_um,5.67988e+06
