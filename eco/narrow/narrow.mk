@@ -20,13 +20,12 @@ NARROW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SIC_PIN_FILE=$(NARROW_PINS) $(LAYOUT_VARS)
 
 # Setup margin of the timing repair after the clock tree and on the global
-# routes, in ns. At no margin the routed slack at slow came out up to
-# 0.63 ns below the global routes' estimate on the narrowed revision's worst
-# paths, which the repair never saw: weak gates driving long nets, at the
-# slow corner's 12% more capacitance. The metal fill, tied to ground, took
-# up to 0.19 ns more, and three endpoints failed (-0.116 ns). At 0.3 ns the
-# routed slack rose to +0.425 ns, and +0.390 ns with the fill grounded
-# (run 31).
+# routes, in ns. On the narrowed revision's worst paths the routed slack at
+# slow comes out up to 0.63 ns below the global routes' estimate (weak
+# gates on long nets, at the slow corner's 12% more capacitance), and the
+# metal fill tied to ground takes up to 0.19 ns more; without a margin the
+# repair leaves those paths alone. At 0.3 ns the layout keeps +0.425 ns of
+# setup at slow, and +0.391 ns with the fill grounded (run 31).
 NARROW_SETUP_MARGIN ?= 0.3
 
 # The base's stages from the clock tree on, on the narrowed build folder.
