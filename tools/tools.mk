@@ -55,6 +55,12 @@ CTS_TOOL_ARGS = -max_skew 0.3 -no_gate_clones
 LP_CTS_TOOL_ARGS = -max_skew 0.3 -no_gate_clones -max_slew 0.18 -sink_clustering_buffer sg13g2_inv_2 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 
+# The router's option for a metal-only change: it cures antenna violations
+# with metal bridges alone and adds no cell. Without it the router put an
+# antenna diode into the narrowed revision's scan output fix of run 31, in
+# place of a filler, which the fix must not change.
+ECO_ROUTE_TOOL_ARGS = -bridge_antennas
+
 # The 133 MHz grade's designed DOUT skew takes about 0.2 ns of the 0.6 ns
 # limit, so its tree builder gets half the bound inside a subtree.
 GRADE_CTS_TOOL_ARGS = -max_skew 0.15 -no_gate_clones
