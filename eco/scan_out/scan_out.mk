@@ -23,7 +23,7 @@ SCAN_FIX_INPUTS  = $(SCAN_FIX_ROOT)/eco/scan_out/scan_out.tcl $(FLOW_ROOT)/flow/
 # $(1) release 1.1 build folder, $(2) fix build folder
 define scan_fix_rules
 $(2)/fix.hash: flow-force
-	$$(call content_stamp,$$@,$$(TOOL_VERSIONS),$(1)/final.hash $$(SCAN_FIX_INPUTS))
+	$$(call content_stamp,$$@,$$(TOOL_VERSIONS) $$(ECO_ROUTE_TOOL_ARGS),$(1)/final.hash $$(SCAN_FIX_INPUTS))
 
 # The fix on the release 1.1 database, then the stock final report and GDS
 # steps and the final folder as the final stage writes it. The fill rules
@@ -39,7 +39,7 @@ $(2)/final/batangas_sic.odb: $(2)/fix.hash
 	    $(1)/orfs/results/ihp-sg13g2/batangas_sic/base/6_1_fill.sdc $(2)/orfs/results/ihp-sg13g2/batangas_sic/base/
 	SIC_START_ODB=$(1)/final/batangas_sic.odb SIC_OUT_ODB=$(2)/orfs/results/ihp-sg13g2/batangas_sic/base/6_1_fill.odb \
 	SIC_FILL_RULES=$(1)/orfs/fill_rules.json SIC_FLOW=$(FLOW_ROOT)/flow SIC_CELLS=$(2)/spare_cells.txt \
-	SIC_REPORTS=$(2)/reports \
+	SIC_REPORTS=$(2)/reports SIC_ECO_ROUTE_ARGS="$$(ECO_ROUTE_TOOL_ARGS)" \
 	    $$(call layout_script,$(SCAN_FIX_ROOT)/eco/scan_out/scan_out.tcl) > $(2)/scan_out.log 2>&1 \
 	    || { tail -20 $(2)/scan_out.log; exit 1; }
 	grep -e '^Spare group' -e '^test_mode' -e '^scan_out' -e '^Nets routed' -e '^Metal fill' -e '^Router' \
@@ -115,6 +115,7 @@ scan-out-fix-fails: scan-out-fix-base
 	SIC_START_ODB=$(SCAN_FIX_BASE)/final/batangas_sic.odb SIC_OUT_ODB=$(SCAN_FIX_BASE)/again/fixed.odb \
 	SIC_FILL_RULES=$(FLOW_BUILD)/orfs/fill_rules.json SIC_FLOW=$(FLOW_ROOT)/flow \
 	SIC_CELLS=$(SCAN_FIX_BASE)/again/spare_cells.txt SIC_REPORTS=$(SCAN_FIX_BASE)/again \
+	SIC_ECO_ROUTE_ARGS="$(ECO_ROUTE_TOOL_ARGS)" \
 	    $(call layout_script,$(SCAN_FIX_ROOT)/eco/scan_out/scan_out.tcl) > $(SCAN_FIX_BASE)/again/scan_out.log 2>&1; \
 	    status=$$?; test $$status -ne 0
 	grep '^SCAN OUT FIX FAIL' $(SCAN_FIX_BASE)/again/scan_out.log

@@ -290,10 +290,15 @@ foreach fill [$block getFills] {
 }
 puts "Metal fill taken out: $fills_before shapes"
 
-# The flow's own settings of the router. Its report lists each violation
-# left, so it must be empty.
+# The flow's own settings of the router, with the router's options for a
+# metal-only change (SIC_ECO_ROUTE_ARGS), which keep its antenna cure to
+# metal, so that no cell is added. Its report lists each violation left,
+# so it must be empty.
+if {![info exists ::env(SIC_ECO_ROUTE_ARGS)]} {
+    fail "SIC_ECO_ROUTE_ARGS gives no router options for a metal-only change"
+}
 set drc_report $::env(SIC_REPORTS)/route_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 {*}$::env(SIC_ECO_ROUTE_ARGS)
 if {![file exists $drc_report] || [file size $drc_report] > 0} {
     fail "the router left violations, see $drc_report"
 }
