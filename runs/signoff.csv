@@ -50,7 +50,7 @@ batangas_sic_lp,wire_length_um,5.36052e+06
 batangas_sic_narrow,bench_advance_cycles,50908
 batangas_sic_narrow,bench_advance_end_ns,630348
 batangas_sic_narrow,bench_advance_start_ns,206077
-batangas_sic_narrow,cell_area_um2,1.25435e+06
+batangas_sic_narrow,cell_area_um2,1.25434e+06
 batangas_sic_narrow,core_area_um2,4.56547e+06
 batangas_sic_narrow,die_area_um2,4.73655e+06
 batangas_sic_narrow,excepted_endpoints,848
