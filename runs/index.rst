@@ -66,6 +66,7 @@ Area is the synthesized standard-cell area without the 1.294 mm2 of macros.
    30    short reset, narrowed   GDS           +0.075       0            +0.060       1,061 red 0, dens. 1 0.984
    30    short reset, grade      GDS           +0.219       0            +0.028       1,145 red 0, dens. 1 0.987
    30    short reset, rec. base  GDS           +0.580       0            +0.029       1,281 red 0, dens. 1 0.903
+   31    setup margin, narrowed  GDS           +0.425       0            +0.064       1,038 red 0, dens. 1 0.984
    ===== ======================= ============= ============ ============ ============ ========= ========== ===========
 
 Hold in run 03 is the worst at either corner with ideal clocks and no hold
@@ -114,4 +115,8 @@ Metal3 fill, and the release sign-offs and density runs of the narrowed
 revision, the grade and the recovered base, with the sign-off command's
 timing. Run 30 lays out all four builds again after the short core reset
 mend of release 1.6 and gives their release runs, with the sign-off
-command's timing and the overflow of the last global route iteration.
+command's timing and the overflow of the last global route iteration. Run 31
+lays out the narrowed revision again with a setup margin of 0.3 ns in its
+timing repair, and gives its record run and the release run of release
+1.7, with the sign-off command's timing and the overflow of the last
+global route iteration.
