@@ -16,29 +16,32 @@ RM_IHPSG13_1P_256x64_c2_bm_bist descriptor store. The ports and registers
 are given in the Batangas-SIC Interface and the design in the Batangas-SIC
 Specification.
 
-The block is delivered in two revisions, both built from the RTL frozen at
-commit 9dbbdf4 and held to the same sign-off limits. This is release 1.2:
-the layouts of release 1.1, which hold spare cells and fill (section 2),
-with a metal-only fix that holds every scan output at 0 outside test
-(section 7.3). The base revision is the layout of run 16. The narrowed
-revision gives
-up a strip of 5% of the width on the east edge to the detector slice of the
-next stepping. It keeps the netlist logic, macro places and west, north and
-south pins of the base, and is to differ from it only in buffering and
-sizing, which the frozen check of its sign-off tests (section 8). In run
-13 both revisions passed every check of the sign-off command, the IHP
-deck's extra rules included, except the kit's density rule on TopMetal2
-(TM2.c), which the block leaves to the chip (section 12). The release
-configurations run the deck's main rules, and the density rules run in a
-configuration of their own on the same filled GDS (section 2.4).
+The block is delivered in two revisions, built from the same RTL and held
+to the same sign-off limits. The RTL was frozen at commit 9dbbdf4 and has
+since changed only for a reason that a test or report gave (Batangas-SIC
+Specification, section 12). This is release 1.7: the base revision is the
+layout of run 30 and the narrowed revision that of run 31, each with the
+metal-only fix of release 1.2 that holds every scan output at 0 outside
+test (section 7.3), and both hold spare cells and fill (section 2). The
+narrowed revision gives up a strip of 5% of the width on the east edge to
+the detector slice of the next stepping. It keeps the netlist logic, macro
+places and west, north and south pins of the base, and differs from it only
+in buffering and sizing, which the frozen check of its sign-off tests
+(section 8). Both pass every check of the sign-off command at the release
+bars, which run the IHP deck's main rules. The density rules run in a
+configuration of their own on the same filled GDS, where only the kit's
+density rule on TopMetal2 (TM2.c), which the block leaves to the chip,
+stays open (section 2.4). The deck's extra rules, which a release leaves
+out above 10,000 cells, last ran on the layouts of release 1.1, which both
+passed them (run 13).
 
-Base figures below come from run 13 (build folder ``build/flow``), on the
-release 1.1 layout, unless another source is named; the fix of release 1.2
-changed none of them beyond what run 16 lists (section 8). Narrowed figures
-come from the narrowed build (``build/narrow``), its own checks
-(``build/checks_narrow``) and its whole sign-off
-(``build/signoff/batangas_sic_narrow``). The fixed layouts are in
-``build/scan_out/base`` and ``build/scan_out/narrow``. Coordinates are in
+Figures below come from run 30 for the base and run 31 for the narrowed
+revision unless another run is named. The base's layout is built in
+``build/flow`` and its fixed layout in ``build/scan_out/base``, the
+narrowed revision's in ``build/narrow`` and ``build/scan_out/narrow``; the
+own checks write to ``build/checks`` and ``build/checks_narrow``, and the
+sign-offs to ``build/signoff/batangas_sic`` and
+``build/signoff/batangas_sic_narrow``. Coordinates are in
 micrometres, with x to the east and y to the north from the lower left
 corner of the die.
 
@@ -66,7 +69,7 @@ base outline is derived in the Batangas-SIC Specification, section 8.1.
    Core margins, east and west        20.16 um                20.16 um
    Core margins, north and south      18.90 um                18.90 um
    Core area                          4,810,078 um2           4,565,469 um2
-   Utilization (cells and macros)     52.8%                   55.5%
+   Utilization (cells and macros)     52.7%                   55.8%
    ================================== ======================= =======================
 
 The sign-off configuration of the narrowed revision holds its die area to at
@@ -110,7 +113,7 @@ of 84 cells (16 ``sg13g2_inv_2``, 16 ``sg13g2_nand2_1``, 16
 flip-flops' clock and reset pins included, is tied low by a tie cell of
 the group, outputs are open, the cells are fixed and don't-touch, and no
 spare is in a scan chain (Batangas-SIC Specification, section 8.5). The
-table gives the lower left corner of each group in release 1.6, which
+table gives the lower left corner of each group in release 1.7, which
 spans about 65 x 23 um.
 
 .. table:: Spare cell groups
@@ -170,39 +173,38 @@ power-recovered base fill Metal3 to 0.50 um of other metal instead of
 0.80 um, because their routing leaves less of their outline free on
 Metal3: with 0.80 um the narrowed revision of release 1.5 had 34.85%
 (M3.j, run 28). The table gives each layer's global density on the filled
-GDS of release 1.6 from the density configuration.
+GDS of release 1.7 from the density configuration.
 
-.. table:: Global density of the filled GDS of release 1.6, density configuration (run 30)
+.. table:: Global density of the filled GDS of release 1.7, density configuration (run 31)
 
    ========== ============ ============ ============ ============ ============ ============
    Layer      Kit's range  Base         Narrowed     Grade        Rec. base    Rule
    ========== ============ ============ ============ ============ ============ ============
-   Activ      35 to 55%    39.17%       39.86%       39.15%       38.92%       pass
+   Activ      35 to 55%    39.17%       39.87%       39.15%       38.92%       pass
    GatPoly    15% or more  20.55%       19.75%       20.62%       20.92%       pass
-   Metal1     35 to 60%    38.64%       39.69%       39.05%       39.43%       pass
-   Metal2     35 to 60%    39.01%       37.01%       38.45%       40.42%       pass
-   Metal3     35 to 60%    36.80%       37.45%       38.27%       39.68%       pass
-   Metal4     35 to 60%    45.52%       44.30%       45.76%       46.18%       pass
-   Metal5     35 to 60%    51.19%       50.53%       51.46%       50.81%       pass
+   Metal1     35 to 60%    38.64%       39.36%       39.05%       39.43%       pass
+   Metal2     35 to 60%    39.01%       37.08%       38.45%       40.42%       pass
+   Metal3     35 to 60%    36.80%       37.67%       38.27%       39.68%       pass
+   Metal4     35 to 60%    45.52%       44.06%       45.76%       46.18%       pass
+   Metal5     35 to 60%    51.19%       50.35%       51.46%       50.81%       pass
    TopMetal1  25 to 70%    48.99%       48.99%       48.99%       48.99%       pass
    TopMetal2  25 to 70%    0.00%        0.00%        0.00%        0.00%        TM2.c, open
    ========== ============ ============ ============ ============ ============ ============
 
-Metal3 has the thinnest margin, 1.80 points in the base, and Metal2 2.01
-points in the narrowed revision. The
-deck's windowed density rules pass on every layer as well.
+Metal3 has the thinnest margin, 1.80 points in the base, and Metal2 2.08
+points in the narrowed revision. The deck's windowed density rules pass on
+every layer as well.
 
 The extraction of the flow and the SPEF of the hand-off leave the fill out.
 With every fill shape tied to ``VSS``, which couples more than floating
 fill, the setup slack of func mode at slow falls from +0.476 to +0.357 ns
-in the base and from +0.075 to -0.116 ns in the narrowed revision, which
-then misses on three endpoints, and its hold slack at fast goes from
-+0.061 to +0.071 ns and from +0.060 to +0.058 ns. In the 133 MHz grade
-setup falls from +0.219 to +0.159 ns and hold goes from +0.028 to
-+0.043 ns, and in the recovered base setup goes from +0.580 to +0.478 ns
-and hold from +0.029 to +0.058 ns (run 30). A chip that extracts the block with its fill should expect about that,
-and must not take the narrowed revision of release 1.6 with grounded fill
-at the full 120 MHz at slow. The chip's TopMetal2 over the block couples
+in the base (run 30) and from +0.425 to +0.391 ns in the narrowed
+revision (run 31), and the hold slack at fast goes from +0.061 to
++0.071 ns and from +0.064 to +0.061 ns. In the 133 MHz grade setup falls
+from +0.219 to +0.159 ns and hold goes from +0.028 to +0.043 ns, and in
+the recovered base setup goes from +0.580 to +0.478 ns and hold from
++0.029 to +0.058 ns (run 30). A chip that extracts the block with its fill
+should expect about that. The chip's TopMetal2 over the block couples
 to the TopMetal1 fill as well, which no run of the block covers.
 
 3 Pins
@@ -318,9 +320,9 @@ between the chip's feed points comes on top.
 .. table:: Static IR drop, block share
 
    ============================ ============================ ============================
-   Figure                       Base (run 30)                Narrowed (run 30)
+   Figure                       Base (run 30)                Narrowed (run 31)
    ============================ ============================ ============================
-   VDD                          0.610 mV (0.051%)            0.635 mV (0.053%)
+   VDD                          0.610 mV (0.051%)            0.670 mV (0.056%)
    VSS                          0.637 mV (0.053%)            0.686 mV (0.057%)
    Left to the chip grid        2.95% (35.4 mV at 1.20 V)    2.94% (35.3 mV at 1.20 V)
    ============================ ============================ ============================
@@ -339,7 +341,7 @@ stopped and no descriptors.
 .. table:: Power at typical
 
    ========================================== ====================== ======================
-   Figure                                     Base (run 30)          Narrowed (run 30)
+   Figure                                     Base (run 30)          Narrowed (run 31)
    ========================================== ====================== ======================
    Full load, whole block (sign-off)          108.6 mW               110.7 mW
    Full load, SRAMs (sign-off)                14.5 mW                14.5 mW
@@ -390,7 +392,8 @@ Specification, section 5.5). Synthesis adds
 15 register-level gates of four or more flip-flops, seven below the unit
 gates and eight on ``pclk``. A register-level gate drives its flip-flops
 without a tree, and one whose flip-flops spread over more than 100 um
-drives them through one buffer at their centre (two gates in release 1.6).
+drives them through one buffer at their centre (two gates in the base and
+one in the narrowed revision of release 1.7).
 ``pclk`` has a tree of its own from its west pin.
 
 The clock tree script takes the latest late arrival against the earliest
@@ -404,18 +407,18 @@ registers, which is also the reference of the port budgets (section 6).
    Figure                                    Limit  Base slow Base fast Narrowed     Narrowed
                                                                         slow         fast
    ========================================= ====== ========= ========= ============ ============
-   clk insertion delay, clock tree script    2.7    2.028     0.897     2.070        0.944
-   clk skew, clock tree script               0.6    0.409     0.197     0.363        0.225
-   clk mean arrival, sign-off                none   1.839     0.809     1.888        0.836
+   clk insertion delay, clock tree script    2.7    2.028     0.897     2.070        0.935
+   clk skew, clock tree script               0.6    0.409     0.197     0.380        0.225
+   clk mean arrival, sign-off                none   1.839     0.809     1.886        0.834
    pclk mean arrival, sign-off               none   0.464     0.204     0.473        0.212
-   clk port register skew, sign-off (func)   0.5    0.134     0.073     0.090        0.079
+   clk port register skew, sign-off (func)   0.5    0.134     0.073     0.108        0.085
    ========================================= ====== ========= ========= ============ ============
 
 The base figures of the clock tree script are in ``build/checks/clocks`` and
 those of the narrowed revision in ``build/checks_narrow/clocks``. The
 sign-off command also reports a skew of 0.228 ns and a clock pin slew of
-107.4 ps at typical (limit 150 ps) for the base, and 0.174 ns and 95.5 ps
-for the narrowed revision (run 30).
+107.4 ps at typical (limit 150 ps) for the base (run 30), and 0.192 ns and
+91.0 ps for the narrowed revision (run 31).
 
 5.3 Idle
 --------
@@ -423,8 +426,8 @@ for the narrowed revision (run 30).
 With samples stopped and no descriptors, each unit gate closes on its
 enable, and only the clock root, the gates, the APB side, the core registers
 and the done queue keep toggling. No register setting is needed for this.
-The idle standard-cell power is 2.2% of that at full load in the base and
-2.3% in the narrowed revision (limit 15%, section 4.3). The unit gates
+The idle standard-cell power is 2.4% of that at full load in the base and
+2.5% in the narrowed revision (limit 15%, section 4.3). The unit gates
 take ``scan_en`` as their test enable, so ``scan_en`` held high opens them
 all and the idle saving is lost.
 
@@ -464,10 +467,14 @@ The table gives the budgets in func mode.
 In the shift and capture modes each port has 8.0 ns of the 40 ns period as
 input or output budget against its clock, with minimum delays of zero.
 In func mode ``test_mode`` is 0, so every ``scan_out`` is held at 0 and has
-no timed path there. All port paths met their budgets in all modes and corners in run 13.
-The worst at slow in func mode was the output ``done_slot[1]``, with
-+1.277 ns of slack. The worst port path of the narrowed revision is the
-output ``done_slot[5]``, with +0.640 ns.
+no timed path there. All port paths meet their budgets in all modes and
+corners (runs 30 and 31). The worst at slow in func mode runs from
+``desc_addr`` to the descriptor store's write select, with +0.517 ns of
+slack in the base and +0.425 ns in the narrowed revision, where it is the
+worst path of the block. The worst output at slow is ``det_head[9]`` in
+the base, with +1.187 ns, and ``done_slot[5]`` in the narrowed revision,
+with +1.308 ns. At fast, the ``smp_data`` inputs hold by +0.075 ns in the
+base and +0.086 ns in the narrowed revision.
 
 7 Resets, Test Mode and Scan
 ============================
@@ -570,8 +577,8 @@ in each mode:
    ======= ========= ========================================================
 
 The scan output fix builds the gates from 17 spare cells in the metal
-layers alone (runs 16 and 30), in release 1.6 from the ``lane3`` group. In release 1.1 the scan outputs
-followed the chain ends in every mode, and ``scan_out[6:0]`` were unknown
+layers alone (runs 16, 30 and 31), in release 1.7 from the ``lane3``
+group. In release 1.1 the scan outputs followed the chain ends in every mode, and ``scan_out[6:0]`` were unknown
 after reset in four states. ``test_mode`` reaches the scan outputs
 combinationally, so the timing models hold arcs from ``test_mode`` to
 ``scan_out`` (section 9.1). The chains, their order and lengths are those of
@@ -585,7 +592,7 @@ Each revision holds nine groups of 84 spare cells with their tie cells, at
 the places given in section 2.3 (Batangas-SIC Specification, section 8.5).
 The scan output fix uses 17 of them, the same by name in both revisions.
 
-.. table:: Spare cells used by release 1.6 and left
+.. table:: Spare cells used by release 1.7 and left
 
    ============ ========================================================== ===================================
    Group        Used                                                       Left
@@ -618,22 +625,23 @@ tree, timing repair and routing then run again, with buffering and sizing as
 the only changes allowed to the netlist. The sign-off command's frozen check
 compares the narrowed layout with the base and requires the same logic, pin
 order and pins, the detector pins excepted. It passed on all four items
-(run 30 for release 1.6), with 4,143 cells added, 3,342 removed and 3,330
+(run 31 for release 1.7), with 4,893 cells added, 4,033 removed and 3,392
 resized, all buffers, inverter pairs and sizes. The spare cells are the
 same in both, and the scan output fix takes the same 17 of them in both.
 
-The table compares the main figures of the two revisions of release 1.6,
-from their release runs (run 30).
+The table compares the main figures of the two revisions of release 1.7,
+from their release runs (run 30 for the base, run 31 for the narrowed
+revision).
 
 .. table:: Figures of the two revisions
 
    ================================== ====================== ======================
    Figure                             Base                   Narrowed
    ================================== ====================== ======================
-   Placed cells                       82,990                 83,788
-   Setup slack, slow                  +0.476 ns              +0.075 ns
-   Hold slack, fast                   +0.061 ns              +0.060 ns
-   Wire length                        5.70 m                 5.67 m
+   Placed cells                       82,990                 83,861
+   Setup slack, slow                  +0.476 ns              +0.425 ns
+   Hold slack, fast                   +0.061 ns              +0.064 ns
+   Wire length                        5.70 m                 5.68 m
    DRC markers, main rules            0                      0
    DRC markers, extra rules           not run                not run
    Density rules broken               1 (TM2.c)              1 (TM2.c)
@@ -719,8 +727,8 @@ long fails the comparison. The table gives the largest difference found.
    ========= ======== ============= ==================== ====================
    Revision  Modes    Corners       Port paths compared  Largest difference
    ========= ======== ============= ==================== ====================
-   base      3        slow typ fast 590 to 618 a case    0.05 ps
-   narrowed  3        slow typ fast 590 to 618 a case    0.05 ps
+   base      3        slow typ fast 582 to 618 a case    0.05 ps
+   narrowed  3        slow typ fast 582 to 618 a case    0.05 ps
    ========= ======== ============= ==================== ====================
 
 9.4 Timing models and derates
@@ -751,9 +759,8 @@ chip's own derates apply to its nets up to the block's pins as usual.
 ``make handoff`` compares the models with the block timed with its derates
 at each corner, on 216 port arcs of each revision: setup and hold from six
 inputs, and the early and late clock-to-output of three outputs, at two
-clock slews. Every arc agreed within 2.7 ps in the base and 4.4 ps in
-the narrowed revision, against a bound of 20 ps or 1% (release 1.2, run
-16). The arcs from ``test_mode`` are listed as not compared, and any other
+clock slews. Every arc agreed within 3.4 ps in the base (run 30) and
+1.3 ps in the narrowed revision (run 31), against a bound of 20 ps or 1%. The arcs from ``test_mode`` are listed as not compared, and any other
 combinational arc fails the check. The results are in
 ``liberty_check.txt`` in each hand-off folder. ``make handoff-check-fails``
 shows that a setup arc 5% long fails, and so do the models as written, with
@@ -779,10 +786,10 @@ clock tree, scan order and parasitics are its own. Everything that the
 chip reads from the block's views therefore comes from
 ``handoff/grade_133`` (``make handoff-grade``, built into
 ``build/handoff/grade_133``), not from ``handoff/base``. The table gives
-the figures in which the grade differs from the base of release 1.6, from
+the figures in which the grade differs from the base of release 1.7, from
 their release runs (run 30).
 
-.. table:: The grade against the base of release 1.6
+.. table:: The grade against the base of release 1.7
 
    ===================================== ================ ================
    Figure                                Base             Grade
@@ -833,7 +840,7 @@ the modes and their constraints but for the ``clk`` period, and every
 limit of the specification but the period are those of the base. The
 grade carries the fill of section 2.4, and its timing with the fill tied
 to ground keeps +0.159 ns of setup at slow and +0.043 ns of hold at fast
-in release 1.6 (run 30). The grade places its core reset synchronizer and
+in release 1.7 (run 30). The grade places its core reset synchronizer and
 the test-mode reset mux at the centre of their loads (run 29); the ports
 and the reset's rules are unchanged.
 
@@ -864,10 +871,10 @@ handoff-lp``, built into ``build/handoff/lp``): the abstract, the timing
 models at slow, typical and fast and the SDC of each mode and corner,
 which the sign-off command's rebuilt check holds equal to the built ones
 and whose model and SDC checks pass. The table gives the figures in
-which it differs from the base of release 1.6, from their release runs
+which it differs from the base of release 1.7, from their release runs
 (run 30).
 
-.. table:: The recovered base against the base of release 1.6
+.. table:: The recovered base against the base of release 1.7
 
    ===================================== ================ ================
    Figure                                Base             Recovered base

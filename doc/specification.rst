@@ -441,7 +441,7 @@ its only changes. With the base's core margins and the core on whole sites
 the die is 2,683.20 um wide, 141.60 um (5.01%) less than the base, and the
 core's east edge lies at 2,663.04 um, just west of the 2,663.40 um of
 section 8.1. The east column's halo is clipped by 0.32 um to that edge.
-The narrowed layout stands at 55.5% utilization (runs, run 08).
+The narrowed layout stands at 55.8% utilization (runs, run 31).
 
 8.5 Spare cells
 ---------------
@@ -484,7 +484,7 @@ data pin to the new logic, and then retimes the block.
 
 The scan output fix takes 17 spare cells of the group nearest the scan
 output pins for the scan output gates (section 7), the same cells by name
-in both revisions. In release 1.6 that is the ``lane3`` group (in
+in both revisions. In releases 1.6 and 1.7 that is the ``lane3`` group (in
 release 1.5 ``writer``, in releases 1.2 to 1.4 ``lane1``): for each chain a NAND2 of the chain's end and
 ``test_mode`` and an inverter that drives the port's output buffer, and one
 buffer that takes ``test_mode`` from the nearest net of its buffer tree and
@@ -493,7 +493,7 @@ script (``eco/scan_out``) picks the NAND2 cells nearest the pins and the
 inverters and buffer nearest those, takes them off their tie nets and wires
 them in the metal layers alone.
 
-.. table:: Spare cells used by release 1.6 and left
+.. table:: Spare cells used by release 1.7 and left
 
    ============ ========================================================== ===================================
    Group        Used                                                       Left
@@ -533,10 +533,11 @@ over the block must meet TM2.c.
 The extracted parasitics and the sign-off timing leave the fill out. A run
 that ties every fill shape to ``VSS`` and extracts again bounds what the
 fill costs, since grounded fill couples more than floating fill. In func
-mode in release 1.5 it takes 0.206 ns of setup slack at slow from the base
-and 0.136 ns from the narrowed revision, which keep +0.032 and +0.200 ns,
-and moves hold at fast by +0.003 and +0.005 ns, to +0.063 and +0.050 ns
-(runs, runs 28 and 29, the flow's own timing).
+mode in release 1.7 it takes 0.119 ns of setup slack at slow from the base
+and 0.034 ns from the narrowed revision, which keep +0.357 and +0.391 ns,
+and moves hold at fast by +0.010 and -0.003 ns, to +0.071 and +0.061 ns
+(runs, runs 30 and 31, the flow's own timing). The narrowed revision's own
+checks fail on negative slack in this run.
 
 9 Size
 ======
